@@ -58,12 +58,24 @@
     "top": "iex_tb",
     "files": [
       "tb/iex_model.sv",
+      "tb/iex_programs.sv",
       "tb/iex_tb.sv"
     ],
     "inc": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=load_to_use",
+      "+test=miss",
+      "+test=drain",
+      "+test=resets",
+      "+test=parity",
+      "+test=branch",
+      "+test=credits",
+      "+test=tlb",
+      "+test=cache_off",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,0 +1,1252 @@
+=============================
+Sheepshead-IEX specification
+=============================
+
+The design
+==========
+
+Sheepshead-IEX is the integer issue-and-execute slice of a three-wide in-order
+application core. The phone application processor has six of these cores, and
+each has one slice. Fetch, decode, multiply, divide, floating point, miss
+handling and the store buffer sit in neighbouring units.
+
+Each cycle the slice accepts up to three decoded operations into a queue,
+groups a dependency-free bundle of up to three of them, reads their operands
+from a banked register file and executes them in two single-cycle integer pipes
+(A0 and A1, of which A1 resolves branches) and one load/store pipe (M). Multiply,
+divide and floating point leave through the complex-unit port and come back as
+results. The load/store pipe owns a 16-entry micro-TLB and a 16 KB four-way data
+cache built from twelve SRAM macros.
+
+We build the slice as one flat block, the module ``iex``, on ASAP7 at 850 MHz.
+It is about 50,000 instances (estimate) with twelve macros. A partition would
+add views and budgets without removing any critical path, since the three hard
+loops all run through the middle of the block.
+
+The ports and registers are specified in the Interface document. This document
+gives the design behind them, its floorplan and its timing.
+
+.. list-table:: Names and parameters
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Value
+   * - Top module and sign-off level
+     - ``iex``
+   * - Core clock and reset
+     - ``clk`` (SDC clock ``clk``), ``rst_n`` active low
+   * - AHB clock and reset
+     - ``hclk`` (SDC clock ``hclk``), ``hresetn`` active low
+   * - Modes
+     - ``func`` and ``shift`` (scan shift, both clocks at 100 MHz, clock
+       names unchanged)
+   * - Port prefixes
+     - ``dec_`` and ``rdr_`` north, ``mem_`` east, ``cpx_`` west, ``ahb_``
+       and ``scan_`` south
+   * - ``QUEUE_DEPTH``
+     - 8 planned, 6 to 12 allowed after the first synthesis
+   * - ``CPX_CREDITS``
+     - 4 dispatch credits after reset
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Function
+   * - Queue
+     - ``QUEUE_DEPTH`` entries of 96 bits, written from the decode port and
+       shifted so that the three oldest entries sit in fixed registers
+   * - Grouper and scoreboard
+     - Picks the bundle, assigns pipes, registers the crossbar select and keeps
+       the pending state of every register
+   * - Register file and crossbar
+     - 32 x 64 bits in flip-flops, four banks of two read ports, four write
+       ports, eight bank ports to six operand slots
+   * - Integer pipes A0 and A1
+     - Bypass mux, ALU and result select in EX, result register in W. A1 also
+       resolves branches
+   * - Complex dispatch and return
+     - Dispatch register, dispatch credits and the return register XR
+   * - Load/store pipe
+     - Address add, micro-TLB, tag and data lookup, alignment, miss and fill
+       control, tag-clear walk, parity check
+   * - Store tracker
+     - Eight entries for stores sent and not yet drained
+   * - AHB slave and bridge
+     - AHB-Lite slave on ``hclk`` and a handshake bridge into the core domain
+   * - Configuration registers
+     - Control, status and the four tag parity error counters, in the core
+       domain
+   * - Reset, clock gates, synchronizers
+     - Reset synchronizer, clock gate and synchronizer wrappers
+
+Pipeline
+========
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 35 25
+
+   * - Stage
+     - Integer pipes A0, A1
+     - Load/store pipe M
+     - Complex operations
+   * - IS
+     - Grouper picks the bundle, scoreboard updated
+     - Same
+     - Same
+   * - RR
+     - Bank read, crossbar to the six operand slots
+     - Same
+     - Same
+   * - EX / AG
+     - Bypass mux, ALU, result select. A1 resolves branches
+     - AG. Bypass mux, address add, SRAM index driven, micro-TLB compare
+       and page select, translated flag and physical page registered
+     - Bypass mux on the slot pair of an integer pipe
+   * - W / DC
+     - Result register. The register file is written at the end of W
+     - DC. Tag compare against the registered page, way select, tracker
+       match, hit or miss registered
+     - X1. Waits for older translations
+   * - LA
+     -
+     - Alignment and sign extension into the load result register
+     - Dispatch register visible at the port
+
+Timing of each operation class
+------------------------------
+
+An operation issued in cycle *t* moves as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Class
+     - Cycles
+   * - Integer
+     - RR *t+1*, EX *t+2*, W *t+3*. The register file is written at the end of
+       *t+3*. The W register feeds the EX and AG bypass mux in *t+3* and RR
+       reads by write-through in *t+3*. A dependent can issue in *t+1*.
+   * - Load
+     - RR *t+1*, AG *t+2*, DC *t+3* (hit or miss registered at its end), LA
+       *t+4*. The load result register writes the register file at the end of
+       *t+5*, with write-through to RR reads in *t+5*. The scoreboard marks the
+       destination ready in *t+4* from the registered hit, so a dependent issues
+       in *t+4*.
+   * - Store
+     - RR *t+1*, AG *t+2*, DC *t+3*. The store request leaves from a register
+       in *t+4*.
+   * - Branch
+     - Resolved in EX of A1 in *t+2*. A misprediction is registered for
+       *t+3*, where its cancel acts, and ``rdr_valid`` is high in *t+4*.
+   * - Complex
+     - RR *t+1*, EX *t+2*, X1 *t+3*. ``cpx_disp_valid`` is high in *t+4*.
+   * - Complex return
+     - A result on ``cpx_ret_*`` in cycle *r* is registered in XR in *r+1*,
+       which writes the register file at the end of *r+1* with write-through.
+       A consumer can issue in *r+1*.
+
+The planned load-to-use is four cycles from the load's issue to its
+dependent's issue, one inside the bound of five. A dependent never issues
+before the hit is known, because its readiness comes from a register.
+
+Bypass
+------
+
+The W registers of A0 and A1 feed a 3:1 mux in EX and AG together with the
+value read in RR. Every result stage (A0 W, A1 W, the load result register and
+XR) writes the register file at the end of its cycle and forwards the value to
+RR reads in the same cycle. Load and complex results have no EX leg, because the
+scoreboard never issues their consumers early enough to use one.
+
+The register file has four write ports (A0, A1, M and the complex return), so
+a complex return never waits. Two ports never write one register in the same
+cycle, because the grouper's rules below order every pair of writers.
+
+Translation before effect
+-------------------------
+
+No effect of an operation becomes visible before the translation of every
+older memory operation is known. The effects are a register write, a store
+request, a miss request, a TLB request, a dispatch and a redirect.
+
+The TLB outcome of a memory operation issued in *t* is known in DC in *t+3*,
+from its registered translated flag. Every younger effect that would happen
+at the end of *t+3* is gated by that signal. These are the register writes of
+younger slots of the same bundle in W, the move from X1 to the dispatch register
+and the registered misprediction that would become ``rdr_valid``. From *t+4* the
+registered cancel removes them. An untranslated operation held in DC by a miss
+hold keeps gating the same effects in every cycle of the hold, and its TLB miss
+takes effect in the first cycle after the hold.
+
+Cancels
+-------
+
+Each operation in flight carries an age tag of a 4-bit bundle sequence number,
+which wraps, and its 2-bit slot in the bundle (slot 0 is the oldest). At most
+seven bundles are in flight, so the sequence numbers compare correctly modulo
+16. A cancel is registered and names a tag. It removes every operation younger
+than the tag in RR, EX, AG, DC, X1 and W, removes the dispatch register's
+operation before it is visible, and empties the queue. A cancel for a TLB miss
+is inclusive and removes the memory operation itself as well. The miss register,
+LA and XR hold only operations older than any cancel, so a cancel never reaches
+them.
+
+.. list-table:: Cancel sources
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Source
+     - Acts in
+     - Removes
+   * - Branch misprediction
+     - *t+3*
+     - Every operation younger than the branch
+   * - Micro-TLB miss
+     - *t+4*
+     - The memory operation and every younger operation
+
+When both sources act in one cycle, the older operation's cancel holds, since it
+removes the other source. A cancel clears the scoreboard entries of every
+cancelled operation and gives back the credit of a cancelled complex operation.
+
+Miss hold
+---------
+
+A load that misses in DC, a load that hits a doubleword held in the store
+tracker, and a memory operation that finds a tag parity error each start a job
+in the load/store pipe. The operation moves to the miss register at the end of
+DC, and a registered hold rises in the next cycle.
+
+While the hold is up the whole pipeline behind the load is frozen. The grouper
+issues nothing. RR, EX, X1 and W of both integer pipes and RR, AG and DC of the
+M pipe keep their contents. W keeps its value and its forwarding, and its
+repeated register write is of the same value. LA, XR, the store drain path and
+the miss and fill control keep running, and a cancel still acts on frozen
+stages. Everything frozen is younger than the operation in the miss register,
+so no effect of an operation younger than an untranslated memory operation can
+appear.
+
+Before the hold falls, the operation held in DC, if any, repeats its tag and
+data read. Its hit, way and old data come only from that repeated read, because
+the job may have filled its line or replaced its way. The hold then falls and
+the pipeline moves on.
+
+Operation format
+================
+
+Each decoded operation is 96 bits. Slot *i* of the decode port carries
+``dec_op[96*i+95 : 96*i]``.
+
+.. list-table:: Fields
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 95:94
+     - ``unit``
+     - 0 integer, 1 branch, 2 memory, 3 complex
+   * - 93:87
+     - ``func``
+     - Function code, by unit
+   * - 86
+     - ``rd_valid``
+     - The operation writes ``rd``
+   * - 85:81
+     - ``rd``
+     - Destination register
+   * - 80
+     - ``rs1_valid``
+     - ``rs1`` is read
+   * - 79:75
+     - ``rs1``
+     - First source register
+   * - 74
+     - ``rs2_valid``
+     - ``rs2`` is read
+   * - 73:69
+     - ``rs2``
+     - Second source register
+   * - 68:37
+     - ``imm``
+     - Immediate, sign-extended to 64 bits where used
+   * - 36:0
+     - ``pc``
+     - The operation's own byte address, bits 38:2
+
+All 32 registers are real registers, with no register hardwired to zero. The
+register file is not reset. For integer, memory and complex operations, operand
+*a* is ``x[rs1]`` when ``rs1_valid`` is set and 0 otherwise, and operand *b* is
+``x[rs2]`` when ``rs2_valid`` is set and the sign-extended immediate otherwise.
+Addresses are 39 bits and wrap modulo 2\ :sup:`39`.
+
+Integer functions
+-----------------
+
+Only ``func[3:0]`` is decoded. The result is written to ``rd`` when
+``rd_valid`` is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Code
+     - Name
+     - Result
+   * - 0
+     - ADD
+     - *a* + *b*
+   * - 1
+     - SUB
+     - *a* - *b*
+   * - 2
+     - AND
+     - *a* & *b*
+   * - 3
+     - OR
+     - *a* | *b*
+   * - 4
+     - XOR
+     - *a* ^ *b*
+   * - 5
+     - SLL
+     - *a* shifted left by ``b[5:0]``
+   * - 6
+     - SRL
+     - *a* shifted right logically by ``b[5:0]``
+   * - 7
+     - SRA
+     - *a* shifted right arithmetically by ``b[5:0]``
+   * - 8
+     - SLT
+     - 1 when *a* < *b* signed, else 0
+   * - 9
+     - SLTU
+     - 1 when *a* < *b* unsigned, else 0
+   * - 10 to 15
+     -
+     - 0
+
+Branch functions
+----------------
+
+A conditional branch compares *a* with *c*, where *c* is ``x[rs2]`` when
+``rs2_valid`` is set and 0 otherwise. The immediate is always the offset. The
+next address is the target when the branch is taken and ``pc + 4`` when it is
+not. Every branch writes its link value ``pc + 4``, zero-extended from 39 bits,
+to ``rd`` when ``rd_valid`` is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 45 30
+
+   * - Code
+     - Name
+     - Taken when
+     - Target
+   * - 0
+     - BEQ
+     - *a* = *c*
+     - ``pc + imm``
+   * - 1
+     - BNE
+     - *a* != *c*
+     - ``pc + imm``
+   * - 4
+     - BLT
+     - *a* < *c* signed
+     - ``pc + imm``
+   * - 5
+     - BGE
+     - *a* >= *c* signed
+     - ``pc + imm``
+   * - 6
+     - BLTU
+     - *a* < *c* unsigned
+     - ``pc + imm``
+   * - 7
+     - BGEU
+     - *a* >= *c* unsigned
+     - ``pc + imm``
+   * - 8
+     - JAL
+     - Always
+     - ``pc + imm``
+   * - 9
+     - JALR
+     - Always
+     - ``a + imm`` with bits 1:0 cleared
+   * - Others
+     -
+     - Never
+     -
+
+Memory functions
+----------------
+
+``func[3]`` selects a store (1) or a load (0), ``func[1:0]`` the size (byte,
+half, word, double) and ``func[2]`` zero extension for loads. The virtual address
+is *a* + ``imm`` (using ``x[rs1]`` or 0, never ``x[rs2]``). The access uses the
+address aligned down to its size. Store data is the low 1, 2, 4 or 8 bytes of
+``x[rs2]``, or 0 when ``rs2_valid`` is clear, placed in their byte lanes. A load writes ``rd``
+when ``rd_valid`` is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Code
+     - Operation
+   * - 0, 1, 2, 3
+     - LB, LH, LW, LD (sign-extended)
+   * - 4, 5, 6
+     - LBU, LHU, LWU (zero-extended)
+   * - 7
+     - Behaves as LD
+   * - 8, 9, 10, 11
+     - SB, SH, SW, SD
+   * - 12, 13, 14, 15
+     - Behave as SB, SH, SW, SD
+
+Complex functions
+-----------------
+
+Every code is passed through on ``cpx_disp_func``. The operands are *a* and *b*
+as for an integer operation. A complex operation always has ``rd_valid`` set.
+
+Queue and grouper
+=================
+
+Queue
+-----
+
+The queue holds ``QUEUE_DEPTH`` entries. ``dec_ready`` comes from a register
+and is high in a cycle only when all of the following hold in that cycle:
+
+- at least three entries are free
+- no cancel empties the queue
+- ``rdr_valid`` is low
+- no TLB request is outstanding
+- the core domain is out of reset.
+
+While ``dec_ready`` is high, every slot whose ``dec_valid`` bit is set is
+written, in slot order. A slot with its bit clear between set slots is skipped.
+
+Grouper
+-------
+
+The grouper looks at the three oldest entries and issues the longest prefix, in
+program order, that passes every rule below.
+
+- No source or destination of an operation matches the destination of an older
+  operation in the bundle. Every pair of register fields is compared.
+- Each source is ready by the scoreboard in the cycle its operation reaches EX
+  or AG.
+- A destination whose load or complex result is still pending is not written
+  again until that result is back.
+- Pipe ports. At most two operations of the integer, branch and complex units,
+  of which at most one branch and at most one complex operation with a credit
+  free. At most one memory operation, and only while the load/store pipe allows
+  issue (no hold, no walk, no TLB request outstanding, no invalidate pending,
+  and for a store, a tracker entry free after counting stores already in RR,
+  AG and DC).
+- Banks. At most two distinct registers read from each bank, where the bank is
+  ``reg[1:0]`` and only sources read from the register file count, not those
+  taken from a bypass.
+
+The port check compares the unit tags of the three slots, in the way that the
+dispatch scheduler of the graphic coprocessor compares the unit tags of its four
+instruction sources (Ko, Hhan and Sunwoo, *Design of a Graphic Processor for
+Multimedia Data Processing*, section III).
+
+The first integer-class operation of a bundle goes to A0 unless it is a branch,
+which always goes to A1. A complex operation uses the slot pair of whichever
+integer pipe is free.
+
+Scoreboard
+----------
+
+The scoreboard keeps, for each register, whether a write is pending and from
+which pipe and stage. Readiness and the bank count therefore both come from
+flip-flops. A load's destination is set pending at issue and cleared by the
+registered hit. A complex destination is set pending at issue and cleared when
+its result reaches XR. Credits are taken at issue.
+
+Register file and crossbar
+==========================
+
+The 32 registers of 64 bits are flip-flops in four banks by the register
+number's two low bits, eight registers a bank, with two 8:1 read ports per bank.
+The crossbar takes the eight bank ports to the six operand slots (A0 *a* and
+*b*, A1 *a* and *b*, M base and store data) under the select that the grouper
+registers in IS. Each register has its own clock gate on its write enable.
+
+Branch resolution and redirect
+==============================
+
+A1 resolves a branch in EX by comparing its computed next address with the
+address of the next operation in program order. That operation may be a
+younger slot of the same bundle, the oldest operation in RR, or the queue head.
+If it has not arrived, the next address is held and compared with the first
+operation accepted. A mismatch is a misprediction, so a wrong direction and a
+wrong target (indirect jumps included) are both caught.
+
+On a misprediction the younger slots of the same bundle, every younger
+operation in the pipes and the whole queue are cancelled. ``rdr_valid`` with
+``rdr_target`` (the 39-bit next address, sign-extended) leaves from a register
+one cycle after the cancel. ``dec_ready`` is low in the cancel cycle and in the
+redirect cycle, and the first operation accepted after the redirect is on the
+new path. A memory operation is always cancelled before its store, miss or TLB
+request leaves, and a complex operation before it is dispatched.
+
+Load/store pipe
+===============
+
+Addresses and pages
+-------------------
+
+Pages are 4 KB. Virtual addresses are 39 bits and physical addresses 36 bits.
+The physical address is the physical page number (24 bits) above the virtual
+address's bits 11:0.
+
+Micro-TLB
+---------
+
+The micro-TLB has 16 fully associative entries of a valid bit, a 27-bit virtual
+page and a 24-bit physical page. It has no address-space tag. AG compares every
+entry's page with the sum of base and offset without waiting for the add. For
+each bit, the carry that the sum would need to equal the page is checked against
+the carry that the bits below would give, so the compare runs beside the adder.
+AG then selects the physical page and registers it with a translated flag, and
+DC starts from them.
+
+A miss cancels the memory operation and every younger operation, sends a TLB
+request with the virtual page and the operation's own address, and keeps
+``dec_ready`` low until the answer. No memory operation issues while the request
+is outstanding, and at most one request is outstanding.
+
+- A refill installs its entry at the round-robin pointer, which then advances.
+  ``rdr_valid`` leaves in the next cycle with the memory operation's own address,
+  which refetches it.
+- A refill marked as a fault installs nothing, and no redirect leaves. The
+  operation is dropped with no effect. The core's trap logic must have purged
+  decode of the old path before it answers with a fault, and ``dec_ready`` can
+  rise in the cycle after the answer.
+
+An invalidate-all request stops memory issue. Once no memory operation is in
+RR, AG, DC or the miss register, all 16 valid bits clear at the end of one cycle
+and the acknowledge pulses in the next. A refill in the cycle of the clear is not
+installed (its redirect still leaves and the operation misses again), and a
+refill in the acknowledge cycle or later is. The round-robin pointer is not
+changed.
+
+Data cache
+----------
+
+The cache has 64 sets of four ways with 64-byte lines, 16 KB in all. It is
+virtually indexed by address bits 11:6 and physically tagged, with no aliasing
+since index and offset lie within the page offset. It is write-through with no
+write allocate. Its data change only by fills and by store drains, and its
+tags only by fills, the tag-clear walk and parity repair.
+
+.. list-table:: Arrays
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Array
+     - Macros
+     - Organization
+   * - Data
+     - Eight ``fakeram_256x64``
+     - Each way is a pair of macros. The low macro holds bytes 0 to 7 and the
+       high macro bytes 8 to 15 of each 16-byte row. The row address is address
+       bits 11:4, so one fill beat writes both macros of a way at one row.
+   * - Tags
+     - Four ``fakeram7_64x28``
+     - One per way, addressed by the set. An entry holds the 24-bit tag
+       (physical address bits 35:12) in bits 23:0, the valid bit in bit 24 and
+       the parity bit in bit 25. Bits 27:26 are written zero.
+
+The parity bit makes the 26 bits of tag, valid and parity even. A load or store
+in DC reads all four tags and, in each way, only the data macro that address bit
+3 selects. The tags are compared with the physical page, and the hit way selects
+its doubleword.
+
+Tag-clear walk
+--------------
+
+After every core reset, and whenever cache enable is set again after being
+cleared, the slice writes all four tags of each set invalid with good parity,
+one set a cycle, in a 64-cycle walk. No memory operation issues before the walk
+has finished, while integer operations go on.
+
+Miss and fill
+-------------
+
+A load that misses goes through these steps while the hold is up.
+
+1. It chooses a victim way. The victim is the lowest-numbered way in which this
+   lookup found a parity error, else the lowest-numbered invalid way, else the
+   way named by a two-bit round-robin counter, which then advances.
+2. It writes invalid, one a cycle, the tag of every way with a parity error and
+   the victim's tag. Tracker entries that hit the victim's set and way are
+   marked as misses.
+3. It waits until no tracked store lies in its line, so that memory holds every
+   older store.
+4. It sends the miss request with the physical line address, held until the
+   memory unit accepts it.
+5. It writes the four fill beats (beat *k* holds bytes 16\ *k* to
+   16\ *k*\ +15 of the line) into both macros of the victim way, and keeps
+   its own doubleword from the beat that holds it.
+6. It writes the victim's tag valid.
+7. It reads the four tags of its set once more. An error found there, which
+   only an injected write can cause, is counted and repaired as in steps 1 and
+   2, and if it lies on the victim the line is filled again in place, with a
+   second miss request.
+8. The load goes to LA with its doubleword, and the operation held in DC
+   repeats its read.
+
+A load that hits a doubleword held in the tracker waits until no tracked store
+lies in that doubleword, then takes the newest tracked copy. When a lookup finds
+a parity error and needs no fill, the operation itself goes on. A store still
+leaves and is tracked, and a load that hit another way still goes to LA. The
+errored tags are written invalid and checked again as in step 7, and then the
+operation held in DC repeats its read. There is no hit under a miss.
+
+Cache disabled
+--------------
+
+Control register bit 0 enables the cache and is set after reset. While it is
+clear, no lookup hits, no fill, tag write or drain writes the arrays, and every
+tracker entry counts as a miss. A missing load completes from its fill beat as
+usual. Setting the bit again starts the tag-clear walk before any memory
+operation issues, so no line written before the cache was disabled can hit.
+
+A change of the bit takes effect in the core domain one cycle after the bridge
+writes it. Each memory operation uses the setting that it sees in DC for the
+rest of its life, including its miss, and the walk of a re-enable starts once no
+memory operation is in AG, DC or the miss register.
+
+Stores and the store tracker
+----------------------------
+
+A store translates in AG. In DC it reads the tags and its addressed half like a
+load, and it leaves as a store request to the store buffer. The tracker keeps up
+to eight stores that have been sent and not yet drained. Each entry holds the
+doubleword address, whether the store hit and in which way, and the store's
+bytes merged over the old doubleword and over any older tracked store to the
+same doubleword.
+
+The memory unit reports each drain of the oldest store, in the order sent. A
+drain then writes the entry's merged doubleword into the one macro of its hit
+way, and frees the entry. A drain whose store missed, or whose entry was marked
+as a miss because its way became a victim, writes nothing, since the store
+buffer also updates memory.
+
+.. list-table:: SRAM priority in one cycle
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Order
+     - Access
+   * - 1
+     - Fill beat or tag write of the miss control, and the tag-clear walk
+   * - 2
+     - Load or store lookup in DC, including a repeated read
+   * - 3
+     - Drain write
+
+A drain goes ahead of the lookup only when the tracker is full or a load waits
+on a tracked store.
+
+Tag parity
+----------
+
+When parity checking is enabled, each tag read, of a valid or an invalid entry,
+is checked. An error counts once in that way's counter, and the entry is
+written invalid before any other tag write while the pipeline is held. Every
+job that writes tags reads its set once more before the hold falls. A line is
+therefore never valid in two ways. Error
+injection inverts the parity bit of exactly the first tag write after it is
+armed, then clears itself. When several tags are written in one cycle, only the
+lowest-numbered way is corrupted.
+
+Complex unit and credits
+========================
+
+A complex operation uses the slot pair of an integer pipe and leaves from the
+dispatch register, one per cycle at most, once every older memory operation has
+its translation. The slice holds ``CPX_CREDITS`` = 4 dispatch credits after
+reset. It takes one at issue and gets one back on each ``cpx_disp_credit``
+pulse and for each cancelled complex operation.
+
+Results return on ``cpx_ret_*`` and are always accepted. The slice pulses
+``cpx_ret_credit`` in the cycle that XR writes the register file.
+
+AHB slave and clock crossings
+=============================
+
+A 32-bit AHB-Lite slave runs on ``hclk``. The configuration and counter
+registers live in the core domain next to what they control, and every
+register access crosses by a request and acknowledge handshake, a toggle each
+way through two-flop synchronizers. Address, write data and read data are held
+stable while the other side uses them. A register write takes effect in the
+core domain before the acknowledge returns.
+
+``hresetn`` is synchronous to ``hclk`` and resets the AHB-facing flops
+directly, with ``ahb_hreadyout`` high in reset so that the first transfer after
+the reset is taken. While the core domain is in reset, the slave answers every
+transfer with an ERROR response.
+
+Reset
+=====
+
+The core domain has a reset synchronizer with asynchronous assertion and
+synchronous release. Every other flop resets synchronously, because ASAP7's
+scan flops have no asynchronous reset. Every clock gate is forced open while
+its domain is in reset, so that gated flops see the reset. Every ready, credit
+and valid output other than ``ahb_hreadyout`` is low while its domain is in
+reset.
+
+Each half of the bridge leaves reset only after it has seen, through a
+synchronizer, that the other half has entered reset. A reset of either domain
+alone therefore returns the handshake to idle, and an access in flight either
+completes wholly or is not performed. What each reset alone does at the ports is
+listed in the Interface document.
+
+Clock gating and idle power
+===========================
+
+Idle standard-cell power, with the clock running and the queue empty, must stay
+within 15% of full-load power. The limit comes from the SoC's standby budget
+for cores stalled on misses, so it applies with a miss outstanding as well.
+
+The workload run measures two idle states, an empty queue with nothing in
+flight and a load miss outstanding with the pipeline frozen behind it, and each
+must meet the limit against the run's full-load power.
+
+The execute cluster has a root clock gate. It is enabled only while something
+can advance:
+
+- an operation offered while ``dec_ready`` is high, or the queue not empty and
+  not frozen
+- any pipeline stage valid and not frozen
+- a cancel, misprediction or redirect pending
+- ``cpx_ret_valid``, XR valid or a returned credit
+- the load/store pipe's load completion outputs.
+
+The gate is closed while the pipeline is frozen by a miss and nothing else can
+advance. The load/store pipe, the miss, fill and drain state, the port registers
+that wake the cluster, the configuration registers and the bridge stay on the
+ungated clock. The load/store pipe gates its own register groups, and each
+macro has its own clock gate enabled by its chip enable, so an idle macro sees no
+clock edge.
+
+Register groups also have their own gates, on the write enable of each
+register-file register and of each queue entry, on each TLB entry, and on the
+load enable of each pipeline stage register group. Clock gates are ICG cells
+behind a wrapper, with SE on ``scan_en``, and are forced open by reset and by
+``scan_mode``. Gating changes no port behaviour and no cycle count.
+
+Scan
+====
+
+Both domains have full scan. There are eight chains, seven on ``clk`` and one on
+``hclk`` (``scan_in[7]`` to ``scan_out[7]``). No chain crosses a domain, and no
+chain ends on the first stage of a synchronizer. Chains are stitched by
+placement and the seven core chains are balanced within one flop of each other.
+
+``scan_en`` is the shift enable. ``scan_mode`` is static in test. It bypasses
+the reset synchronizer and holds every clock gate open. The scan ports stand in
+the RTL, with ``scan_out`` tied low until the flow stitches the chains.
+
+Flops are mapped to non-scan cells that have an SDFH twin and are swapped by an
+odb script. ASAP7's SDFH cells have only an inverted output, so a chain inverts
+at each such flop, and the shift test accounts for it.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a rectangle of width 1.3 times its height, sized so that standard
+cells and macros fill 50% of it at the start. Height and width are rounded to a
+2.16 um step (8 rows, 40 sites and 45 M4 tracks), so that rows, M4 tracks and
+macro pins share one grid. The rounding keeps the area and puts the ratio within
+about 2% of 1.3. The cell area is an estimate until the first synthesis gives
+it, and every size below follows from the table's first two rows.
+
+.. list-table:: Main sizes
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Quantity
+     - Value
+     - Rule
+   * - Standard-cell area *C*
+     - 5,500 um\ :sup:`2`
+     - Estimate, replaced by the first synthesis
+   * - Macro area *M*
+     - 5,969 um\ :sup:`2`
+     - 8 x 16.72 x 42.0 plus 4 x 14.63 x 6.0
+   * - Core height
+     - 131.76 um (488 rows)
+     - sqrt(2 (*C* + *M*) / 1.3), rounded to 2.16 um
+   * - Core width
+     - 174.96 um
+     - 2 (*C* + *M*) / height, rounded to 2.16 um
+   * - Core area
+     - 23,053 um\ :sup:`2`
+     - Width x height
+   * - Die
+     - 179.28 x 136.08 um
+     - Core with 2.16 um on each side
+   * - Macro share of the core
+     - 25.9%
+     - *M* / core area
+   * - Cell share of the core
+     - 23.9%
+     - *C* / core area
+   * - Cell density outside the macros
+     - 32%
+     - *C* / (core area - *M*)
+
+The low starting density leaves room for scan, which adds 11 to 13% of cell
+area, and for buffering and the clock tree.
+
+Pins
+----
+
+Each interface's pins form one run, centred over the logic that registers it.
+Pins lie on M4 on the east and west edges and on M5 on the north and south
+edges, at least four tracks (0.192 um) apart, and 5 um or more from a corner.
+
+.. list-table:: Pins per edge at the estimated size
+   :header-rows: 1
+   :widths: 12 30 10 14 17 17
+
+   * - Edge
+     - Ports
+     - Pins
+     - Edge length
+     - Run at 0.192 um
+     - Share of edge
+   * - North
+     - ``dec_``, ``rdr_``
+     - 357
+     - 175.0 um
+     - 68.5 um
+     - 39%
+   * - East
+     - ``mem_``
+     - 388
+     - 131.8 um
+     - 74.5 um
+     - 57%
+   * - West
+     - ``cpx_``
+     - 213
+     - 131.8 um
+     - 40.9 um
+     - 31%
+   * - South
+     - ``ahb_``, ``scan_``, clocks, resets
+     - 104
+     - 175.0 um
+     - 20.0 um
+     - 11%
+
+The east edge is the densest. Its run faces the way 3 column, so the pins rise
+to M5 and above inside the 2.16 um die margin and cross the column to channel
+2, where the memory-unit port registers sit. ``clk`` sits at the middle of the
+south edge and ``hclk`` beside the AHB slave.
+
+Macros
+------
+
+All macro pins are on the left edge on M4. The twelve macros form one array
+against the east core edge, centred in height, in four columns, one per way. A
+column holds the way's tag macro at its south end, then the low and high data
+macros, abutted (90 um tall). Columns face each other in pairs across a 21.6 um
+channel that holds the tag compare, the way select and the write-data muxes of
+its two ways, so every pin edge faces a logic channel.
+
+.. list-table:: Macro array at the estimated size (core coordinates)
+   :header-rows: 1
+   :widths: 30 18 17 35
+
+   * - Item
+     - Left edge x (um)
+     - Orientation
+     - Note
+   * - Way 0 column
+     - 64.88
+     - MY
+     - Pins east into channel 1
+   * - Channel 1
+     - 81.60
+     -
+     - Ways 0 and 1
+   * - Way 1 column
+     - 103.20
+     - R0
+     - Pins west into channel 1
+   * - Way 2 column
+     - 119.92
+     - MY
+     - Back to back with way 1, pins east
+   * - Channel 2
+     - 136.64
+     -
+     - Ways 2 and 3, memory-unit port registers
+   * - Way 3 column
+     - 158.24
+     - R0
+     - Pins west, flush with the east core edge
+
+The array's south edge lies at y = 19.44 um, the centred position floored to
+the 2.16 um step, so the strips north and south of it are 22.3 and 19.4 um. The
+array spans 110.1 um of the width and leaves 64.9 um west of it. Placement rules
+for the flow script:
+
+- A macro is flush with a core edge or another macro, or has at least 14 um of
+  rows beside it, so that every row segment holds a tap.
+- Macros lie on the 2.16 um grid and keep a 2.16 um halo where they face rows.
+- The two data macros of a way are adjacent, and the way's tag macro abuts them.
+- A tag macro is aligned with its column's back edge, so that its 2.09 um step
+  opens onto the channel and no closed sliver forms.
+- Only R0 and MY are used. A flip in y would take the M4 pins off their tracks.
+- A channel is 21.6 um wide, which holds about five hold buffers for each of
+  the 368 macro inputs that it serves, and pin access for both facing edges.
+
+If the first synthesis changes the core, the array stays against the east edge
+and centred in height. Both strips keep at least 14 um of rows beyond the
+2.16 um halo, which holds for any core at least 124.6 um high.
+
+Logic regions
+-------------
+
+- The register file, crossbar, bypass network, both integer pipes and the
+  address adder form one cluster in the middle of the region west of the array.
+- The queue and grouper sit north of it under the decode pins.
+- The complex dispatch and return registers sit along the west edge.
+- The AHB slave and configuration registers sit along the south edge.
+- The micro-TLB sits between the address adder and the south end of the array.
+- The tag compare sits at the south end of each channel. The load alignment and
+  the load result register sit along the west side of the array, towards the
+  bypass network.
+- The memory-unit port registers sit in channel 2, and the store tracker and
+  the miss and fill control in the strips north and south of the array.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 over the cells' M1 pins, and over the macros on M5 to
+M7. M8 and M9 carry only the power grid.
+
+Power grid
+----------
+
+The standard-cell rails run on M1 and M2 along the rows. Vertical straps of
+0.8 um run on M9 across the whole core, and M8 straps run over the macro array
+only. M8 is parallel to the rails, so an M8 strap over the rows would cut the
+rails beneath it off from every via stack.
+
+.. list-table:: Straps (core coordinates)
+   :header-rows: 1
+   :widths: 12 12 26 25 25
+
+   * - Layer
+     - Width
+     - Extent
+     - VSS centres
+     - VDD centres
+   * - M9
+     - 0.8 um
+     - Whole core
+     - x = 2.0 + 10.8 *k*
+     - x = 7.4 + 10.8 *k*
+   * - M8
+     - 1.6 um
+     - Macro array
+     - One of each net every 5.4 um
+     - Same
+
+Via stacks join each M9 strap to the M2 rails of its net at every crossing,
+with at most two cuts across, so that the stacks keep off most of the vertical
+tracks under the strap. Over the array, via stacks join the M9 straps to the
+macros' M4 supply bars and to the M8 straps. Every via array uses a cut pitch
+of 0.114 um, which meets the kit's cut spacing on every via layer up to V8.
+
+Feed points
+-----------
+
+The SoC feeds the block from its own grid above M9. That grid has horizontal
+straps of alternating nets every 12 um, and each lands by a via on every M9
+strap of its own net that it crosses. The landings are the block's source
+points, given relative to the core's lower-left corner. The flow adds the core
+origin (2.16, 2.16) for the sign-off configuration.
+
+.. list-table:: Feed points
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Net
+     - SoC strap rows
+     - Source points on M9
+   * - VDD
+     - y = 6 + 24 *j*
+     - (7.4 + 10.8 *k*, 6 + 24 *j*)
+   * - VSS
+     - y = 18 + 24 *j*
+     - (2.0 + 10.8 *k*, 18 + 24 *j*)
+
+Every point inside the core is used. At the estimated size this gives 96 VDD
+points (16 straps on 6 rows) and 80 VSS points (16 straps on 5 rows).
+
+The static drop is at most 2% per rail. This is the block's share, and the SoC's
+grid above M9 has its own. The sign-off analysis adds 3.0 mW for each
+``fakeram_256x64`` and 0.8 mW for each ``fakeram7_64x28`` on top of the power
+that the macros' Liberty gives (about 2.4 mW each when clocked every cycle), so
+it is conservative. For planning we assume 70 mW at full load (27.2 mW of macro
+additions, about 16 mW of macro Liberty power and about 25 mW of cells), or
+100 mA per rail at 0.7 V. A resistive model of the straps, the rails and these
+points gave 3.0 mV on VDD and 7.9 mV on VSS, and the rail ends and via stacks
+add about 1.5 mV, so we estimate 1.3% on the worse rail. No power or drop
+analysis of the layout has been run yet.
+
+Timing
+======
+
+Clocks and margins
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - ``func``
+     - ``shift``
+   * - ``clk`` period
+     - 1,176 ps
+     - 10,000 ps
+   * - ``hclk`` period
+     - 2,500 ps, asynchronous to ``clk``
+     - 10,000 ps
+   * - Uncertainty
+     - 35 ps setup, 8 ps hold
+     - Same
+   * - Derate
+     - 5% early and late on cells and nets, 10% on the SRAMs
+     - Same
+   * - ``scan_mode``, ``scan_en``
+     - Both 0
+     - Both 1
+
+Corners are SS (0.63 V, 100 C) for setup and hold, and FF for hold. The SRAMs
+have only a typical view, so every figure that rests on them is an estimate.
+Crossings between ``clk`` and ``hclk`` are bounded by a maximum delay of one
+``clk`` period, with no hold check.
+
+Hard paths
+----------
+
+These loops must close in one cycle of 1,141 ps after uncertainty.
+
+- The ALU loop, from the W register through the 3:1 bypass mux and the 64-bit
+  adder to the result select.
+- The grouper, from the head entries through the register compares, scoreboard,
+  port and bank rules and bundle size to the queue shift and crossbar select.
+- AG, from the bypass through the 39-bit address add to the SRAM index of the
+  twelve macros, with the carry-free TLB compare and 16:1 page select beside
+  the add.
+- DC, from the 218 ps SRAM access (240 ps with derate) through the tag compare
+  to the way select.
+
+Port budgets
+------------
+
+Every interface is registered on both sides. Budgets are the delay outside the
+block, counted from the mean clock arrival at the registers. Minimum delays are
+0 ps, so every port keeps its hold check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 12 14 14 28
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+     - Reason
+   * - ``dec_valid``, ``dec_op`` in
+     - ``clk``
+     - 530 ps
+     - 4,510 ps
+     -
+   * - ``dec_ready`` out
+     - ``clk``
+     - 530 ps
+     - 4,510 ps
+     - Chosen, see below
+   * - ``rdr_*`` out
+     - ``clk``
+     - 640 ps
+     - 5,440 ps
+     -
+   * - ``mem_*`` in
+     - ``clk``
+     - 470 ps
+     - 4,000 ps
+     -
+   * - ``mem_*`` out
+     - ``clk``
+     - 590 ps
+     - 5,020 ps
+     -
+   * - ``cpx_*`` in and out
+     - ``clk``
+     - 590 ps
+     - 5,020 ps
+     -
+   * - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 1,000 ps
+     - 4,000 ps
+     - ``hresetn`` is synchronous to ``hclk``
+   * - ``scan_en`` in
+     - ``clk`` and ``hclk``
+     - Held at 0
+     - 5,000 ps
+     - Chosen, see below
+   * - ``scan_in`` in
+     - ``clk``, ``hclk`` for chain 7
+     - No path
+     - 5,000 ps
+     - Chosen, see below
+   * - ``scan_out`` out
+     - ``clk``, ``hclk`` for chain 7
+     -
+     - 5,000 ps
+     - Chosen, see below
+   * - ``rst_n`` in
+     - ``clk``
+     - 1,176 ps bound
+     - 5,000 ps
+     - Asynchronous in ``func``, bypassed synchronizer in ``shift``
+
+We give ``dec_ready`` 530 ps, like the decode inputs. It leaves a flop and feeds
+the decode unit's output-register enable, which is the mirror of the decode
+inputs' path, and it leaves 611 ps inside the block for a clock-to-output and a
+buffered wire to the pin.
+
+In ``shift`` the neighbouring units shift on the same 100 MHz clock, so each
+functional port keeps the share of the period that it has in ``func`` (530 of
+1,176 ps becomes 4,510 of 10,000 ps). The scan ports meet the SoC's test logic,
+whose share is set nowhere else, so they get half the period on each side. In
+``shift`` the reset synchronizer is bypassed and the tester drives ``rst_n``
+like a scan input, so it takes the same budget. In ``func`` it is bounded to the
+synchronizer by one ``clk`` period with no hold check.
+
+Drivers and loads
+-----------------
+
+Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R``. Every output
+drives 10 fF. The load is a short wire of about 50 um to the neighbouring unit's
+port register (0.17 fF/um on M4 and M5, about 8.7 fF) plus one register or
+buffer input (about 0.5 fF), rounded up.
+
+Threshold voltages
+------------------
+
+RVT and LVT come first. SLVT is allowed on at most 25% of cells, counted by the
+project's own script.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Limit
+     - Planned, or first result
+     - Measured by
+   * - Core clock
+     - 850 MHz (1,176 ps)
+     - Met at SS with 5% OCV
+     - Sign-off timing
+   * - Sustained throughput
+     - At least 2.4 operations a cycle
+     - 2.56 on the RTL (seed 1)
+     - ``test=workload`` (``FIGURE ipc``)
+   * - Load-to-use
+     - At most 5 cycles
+     - 4 cycles, also on the RTL
+     - ``test=load_to_use`` (``FIGURE load_to_use_cycles``)
+   * - Idle standard-cell power
+     - At most 15% of full load
+     - Not yet estimated
+     - Power of the idle phases against the workload
+   * - SLVT share
+     - At most 25% of cells
+     - Not yet known
+     - Project script on the final netlist
+   * - Static IR drop
+     - 2% per rail
+     - 1.3% (estimate)
+     - Sign-off power grid and drop
+   * - Utilization at start
+     - 50%
+     - 50%
+     - Floorplan check
+   * - Aspect ratio
+     - 1.3:1
+     - 1.33:1 after rounding to 2.16 um
+     - Floorplan check
+
+The results so far come from bench runs on the RTL. No synthesis, layout,
+power or sign-off figure has been recorded yet.
+
+The sustained mix is a stream scheduled as a compiler for this core emits it:
+about 50% single-cycle integer operations, 12% branches (one in twenty
+mispredicted), 22% loads that hit after warm-up, 11% stores and 5% complex
+operations. Each group of three consecutive operations is a legal bundle, each
+value is used no sooner than its producer's latency allows, and no bundle reads
+three distinct registers of one bank from the register file. The bench refills
+the queue at three operations a cycle and answers a redirect four cycles after
+it leaves.
+
+Verification
+============
+
+A behavioural reference model at the level of operations (register file,
+memory image and translations) runs beside the design in the self-checking
+testbench, which is written from this specification and the Interface
+document. It compares every register write, redirect, store request, miss
+request, TLB request and dispatch. The runs are listed in the Design review
+document against the cases they cover. Scan is checked by a shift simulation
+through every chain, and the reset state by a short four-state Icarus run in
+which no control output is unknown after reset.
+
+References
+==========
+
+- E. S. Ko, W. J. Hhan and M. H. Sunwoo, *Design of a Graphic Processor for
+  Multimedia Data Processing*, section III (the GCP architecture and its
+  scheduler).

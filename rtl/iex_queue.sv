@@ -1,0 +1,168 @@
+// Decoded-operation queue that shifts so its three oldest entries sit in fixed registers.
+module iex_queue
+  import iex_pkg::*;
+#(
+  parameter int QUEUE_DEPTH = 8
+) (
+  input  logic                  clk,
+  input  logic                  cluster_clk,
+  input  logic                  reset,
+  input  logic                  gate_force,
+  input  logic                  scan_en,
+
+  input  logic [2:0]            dec_valid,
+  input  logic [3*OP_WIDTH-1:0] dec_op,
+  output logic                  dec_ready,
+
+  input  logic [1:0]            issue_count,
+  input  logic                  hold,
+  input  logic                  flush,
+  input  logic                  ready_block_next,
+
+  output op_t [2:0]             head_op,
+  output logic [2:0]            head_valid,
+  output logic                  busy
+);
+
+  localparam int COUNT_WIDTH = $clog2(QUEUE_DEPTH + 1);
+
+  op_t [QUEUE_DEPTH-1:0] entry;
+  logic [QUEUE_DEPTH-1:0] entry_valid;
+  logic [COUNT_WIDTH-1:0] count;
+
+  // INCOMING SLOTS
+  // Valid slots are packed towards slot 0 so that a gap is skipped.
+  op_t [2:0]  slot_op;
+  op_t [2:0]  incoming;
+  logic [1:0] incoming_count;
+  logic [1:0] accept_count;
+
+  always_comb begin
+    for (int slot = 0; slot < 3; slot++) begin
+      slot_op[slot] = dec_op[OP_WIDTH*slot +: OP_WIDTH];
+    end
+
+    if (dec_valid[0]) begin
+      incoming[0] = slot_op[0];
+    end else if (dec_valid[1]) begin
+      incoming[0] = slot_op[1];
+    end else begin
+      incoming[0] = slot_op[2];
+    end
+
+    if (dec_valid[0] && dec_valid[1]) begin
+      incoming[1] = slot_op[1];
+    end else begin
+      incoming[1] = slot_op[2];
+    end
+
+    incoming[2] = slot_op[2];
+
+    incoming_count = 2'(dec_valid[0]) + 2'(dec_valid[1]) + 2'(dec_valid[2]);
+  end
+
+  assign accept_count = dec_ready ? incoming_count : 2'd0;
+
+  // NEXT ENTRIES
+  // Each shift amount gets its own candidate from early signals; the issue count picks last.
+  op_t [3:0]              candidate_op [QUEUE_DEPTH];
+  logic                   candidate_valid [QUEUE_DEPTH][4];
+  op_t [QUEUE_DEPTH-1:0]  next_op;
+  logic [QUEUE_DEPTH-1:0] next_valid;
+  logic [QUEUE_DEPTH-1:0] entry_load;
+
+  always_comb begin
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      for (int shift = 0; shift < 4; shift++) begin
+        int                     position;
+        logic [COUNT_WIDTH+1:0] slot_index;
+
+        position = index + shift;
+        slot_index = (COUNT_WIDTH + 2)'(position) - (COUNT_WIDTH + 2)'(count);
+
+        candidate_op[index][shift] = incoming[slot_index[1:0] % 3];
+        candidate_valid[index][shift] = slot_index < (COUNT_WIDTH + 2)'(accept_count);
+
+        if (position < QUEUE_DEPTH) begin
+          if (entry_valid[position]) begin
+            candidate_op[index][shift] = entry[position];
+            candidate_valid[index][shift] = 1'b1;
+          end
+        end
+      end
+
+      next_op[index] = candidate_op[index][issue_count];
+      next_valid[index] = candidate_valid[index][issue_count] && !flush;
+      entry_load[index] = next_valid[index] && (issue_count != 2'd0 || !entry_valid[index]);
+    end
+  end
+
+  // ENTRY REGISTERS
+  for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : gen_entry
+    logic entry_clk;
+    op_t  stored;
+
+    iex_clock_gate entry_gate (
+      .clk         (cluster_clk),
+      .enable      (entry_load[index] || gate_force),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= next_op[index];
+    end
+
+    assign entry[index] = stored;
+  end
+
+  // OCCUPANCY
+  always_ff @(posedge cluster_clk) begin
+    if (reset || flush) begin
+      entry_valid <= '0;
+      count <= '0;
+    end else begin
+      entry_valid <= next_valid;
+      count <= count - COUNT_WIDTH'(issue_count) + COUNT_WIDTH'(accept_count);
+    end
+  end
+
+  // DECODE READY
+  // The ready flop runs on the ungated clock, so it follows the queue even while the cluster is idle.
+  // Room is worked out for every issue count, which then selects, to keep the grouper path short.
+  // A cancel lowers the port in its own cycle through one gate after the cancel flop, which keeps
+  // branch resolution off the ready flop.
+  logic [COUNT_WIDTH:0] filled;
+  logic [3:0]           room;
+  logic                 ready_next;
+  logic                 ready_stored;
+
+  assign filled = (COUNT_WIDTH + 1)'(count) + (COUNT_WIDTH + 1)'(accept_count);
+
+  always_comb begin
+    for (int shift = 0; shift < 4; shift++) begin
+      room[shift] = filled <= (COUNT_WIDTH + 1)'(QUEUE_DEPTH - 3 + shift);
+    end
+  end
+
+  assign ready_next = (flush || room[issue_count]) && !ready_block_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_stored <= 1'b0;
+    end else begin
+      ready_stored <= ready_next;
+    end
+  end
+
+  assign dec_ready = ready_stored && !flush;
+
+  // HEAD
+  assign head_op[0] = entry[0];
+  assign head_op[1] = entry[1];
+  assign head_op[2] = entry[2];
+  assign head_valid = entry_valid[2:0];
+
+  assign busy = (dec_ready && dec_valid != 3'b000) || flush || (entry_valid[0] && !hold);
+
+endmodule
