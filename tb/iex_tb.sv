@@ -1177,8 +1177,7 @@ module iex_tb;
   task automatic test_tlb();
     bit [31:0] status;
     longint unsigned earlier;
-    plan = build_tlb(program_random);
-    start_plan(plan);
+    start_plan(build_tlb(program_random));
     settle("after the warm-up");
     release_pause(0);
     settle("after the TLB misses with younger operations");
@@ -1419,7 +1418,7 @@ module iex_tb;
     expect_register(8'h00, 32'h3);
 
     // AHB reset alone in mid-traffic, at each point of a crossing, then a read in the first cycle after it
-    for (int delay = 1; delay <= 8; delay++) begin
+    for (int delay = 1; delay <= 12; delay++) begin
       cycles(20);
       @(negedge hclk);
       ahb_request_write = delay % 2 == 0;
@@ -1430,7 +1429,7 @@ module iex_tb;
       ahb_requests++;
       repeat (delay) @(posedge hclk);
       hresetn <= 1'b0;
-      repeat (delay % 3 == 0 ? 1 : 3) @(posedge hclk);
+      repeat (delay > 9 ? 24 : (delay % 3 == 0 ? 1 : 3)) @(posedge hclk);
       @(negedge hclk);
       ahb_request_write = 1'b0;
       ahb_requests++;
@@ -1462,6 +1461,44 @@ module iex_tb;
       wait (first_cycle_after_reset != 0);
       repeat (12) @(posedge hclk);
       expect_register(8'h00, 32'h3);
+      cycles(70);
+      expect_register(8'h04, 32'h0);
+    end
+
+    // both resets overlapping, released in either order
+    for (int order = 0; order < 2; order++) begin
+      ahb_record_t record;
+      @(posedge clk);
+      #(period_ns * 0.3);
+      checking = 1'b0;
+      rst_n = 1'b0;
+      @(posedge hclk);
+      hresetn <= 1'b0;
+      repeat (6) @(posedge hclk);
+      if (order == 0) begin
+        hresetn <= 1'b1;
+        repeat (6) @(posedge hclk);
+        ahb_transfer(1'b0, 8'h00, 32'd0, 3'b010, 1'b0, record);
+        if (!record.error) fail("AHB read answered OKAY with the core domain in reset");
+        first_cycle_after_reset = 0;
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+      end else begin
+        first_cycle_after_reset = 0;
+        @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+        repeat (30) @(posedge hclk);
+        hresetn <= 1'b1;
+      end
+      model.reset_state();
+      model.pc = fetch_pc;
+      checking = 1'b1;
+      wait (first_cycle_after_reset != 0);
+      repeat (12) @(posedge hclk);
+      expect_register(8'h00, 32'h3);
+      register_write(8'h00, 32'h3);
       cycles(70);
       expect_register(8'h04, 32'h0);
     end
