@@ -16,11 +16,13 @@ RTL_FILES := $(call design," ".join(d["files"]))
 CLOCK_PERIOD_PS := $(call design,round(d["clocks"][0]["period_ns"] * 1000))
 
 FLOW_SDC = constraints/iex_func.sdc
+ROUTE_THREADS ?= 8
 
-.PHONY: all setup synth floorplan pdn place ir image ci ci-flow checks check-floorplan check-withdrawn \
-        check-unconstrained check-unmatched check-illegal-macro check-unconnected-supply check-floorplan-fails FORCE
+.PHONY: all setup synth floorplan pdn scan place cts route final gds image signoff views ir ci ci-flow checks \
+        check-floorplan check-withdrawn check-unconstrained check-unmatched check-illegal-macro \
+        check-unconnected-supply check-floorplan-fails check-scan-chains-fail FORCE
 
-all: place
+all: gds
 
 # CONTENT STAMPS
 # A stamp holds the hash of a stage's inputs and settings, and is rewritten
@@ -87,14 +89,81 @@ $(BUILD)/2_pdn.odb: $(STAMPS)/pdn
 
 pdn: $(BUILD)/2_pdn.odb
 
+# SCAN FLOPS
+$(STAMPS)/scan: $(BUILD)/2_pdn.odb FORCE
+	$(call stamp,flow/scan_swap.tcl flow/scan_netlist.tcl $<,)
+
+$(BUILD)/2_scan.odb: $(STAMPS)/scan
+	$(call run,env INPUT_DB=$(BUILD)/2_pdn.odb OUTPUT_DB=$@ openroad -exit -no_init flow/scan_swap.tcl,2_scan)
+
+scan: $(BUILD)/2_scan.odb
+
 # PLACEMENT
-$(STAMPS)/place: $(BUILD)/2_pdn.odb FORCE
+# Global placement, scan chains stitched by the placed flops, then repair and
+# detailed placement.
+$(STAMPS)/place_global: $(BUILD)/2_scan.odb FORCE
 	$(call stamp,build/platform/setup.done flow/place.tcl flow/pins.tcl flow/corners.tcl flow/dont_use.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
 
+$(BUILD)/3_1_place_global.odb: $(STAMPS)/place_global
+	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/2_scan.odb OUTPUT_DB=$@ openroad -exit -no_init flow/place.tcl,3_1_place_global)
+
+$(STAMPS)/stitch: $(BUILD)/3_1_place_global.odb FORCE
+	$(call stamp,flow/scan_stitch.tcl flow/scan_netlist.tcl $<,)
+
+$(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/stitch
+	$(call run,env INPUT_DB=$(BUILD)/3_1_place_global.odb OUTPUT_DB=$@ openroad -exit -no_init flow/scan_stitch.tcl,3_2_scan_stitch)
+
+$(STAMPS)/place: $(BUILD)/3_2_scan_stitch.odb FORCE
+	$(call stamp,build/platform/setup.done flow/detail_place.tcl flow/corners.tcl flow/dont_use.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
+
 $(BUILD)/3_place.odb: $(STAMPS)/place
-	$(call run,env SDC=$(FLOW_SDC) openroad -exit -no_init flow/place.tcl,3_place)
+	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/3_2_scan_stitch.odb OUTPUT_DB=$@ openroad -exit -no_init flow/detail_place.tcl,3_place)
 
 place: $(BUILD)/3_place.odb
+
+# CLOCK TREE
+$(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
+	$(call stamp,build/platform/setup.done flow/cts.tcl flow/corners.tcl flow/dont_use.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/3_place.odb OUTPUT_DB=$@ openroad -exit -no_init flow/cts.tcl,4_cts)
+
+cts: $(BUILD)/4_cts.odb
+
+# ROUTING
+$(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,build/platform/setup.done flow/route.tcl flow/corners.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
+
+$(BUILD)/5_route.odb: $(STAMPS)/route
+	$(call run,env SDC=$(FLOW_SDC) ROUTE_THREADS=$(ROUTE_THREADS) INPUT_DB=$(BUILD)/4_cts.odb OUTPUT_DB=$@ \
+	  openroad -exit -no_init flow/route.tcl,5_route)
+
+route: $(BUILD)/5_route.odb
+
+# FINAL DATABASE
+# Fill, the final database, DEF, netlist and parasitics.
+$(STAMPS)/final: $(BUILD)/5_route.odb FORCE
+	$(call stamp,build/platform/setup.done flow/finish.tcl flow/scan_netlist.tcl flow/corners.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
+
+$(BUILD)/6_final.odb: $(STAMPS)/final
+	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/5_route.odb openroad -exit -no_init flow/finish.tcl,6_final)
+
+final: $(BUILD)/6_final.odb
+
+# GDS
+# Streamed with the kit's layer map, each cell kept as an instance of its
+# library layout.
+STD_GDS = $(foreach flavour,$(VT_LIST),asap7sc7p5t_28_$(flavour:VT=)_220121a.gds)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py
+	$(call run,klayout -zz -rd design=$(TOP) -rd def_file=$(BUILD)/6_final.def -rd out_file=$@ \
+	  -rd lefs="$(STD_LEFS)" -rd gds_files="$(STD_GDS)" -rd macros="$(MACROS)" -r flow/stream_gds.py,6_final_gds)
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.odb scripts/layout_image.py
+	$(call run,klayout -zz -rd def_file=$(BUILD)/6_final.def -rd image=$@ -rd lefs="$(STD_LEFS)" \
+	  -r scripts/layout_image.py,6_final_image)
+
+gds: $(BUILD)/6_final.gds $(BUILD)/6_final.png
 
 # POWER GRID DROP
 $(STAMPS)/ir: $(BUILD)/3_place.odb FORCE
@@ -117,7 +186,7 @@ image: $(BUILD)/3_place.png
 
 # CI
 # The flow through placement, held to the floorplan and scan targets.
-SCAN_CHAINS = 0
+SCAN_CHAINS = 8
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(call run,env FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$< SCAN_CHAINS=$(SCAN_CHAINS) \
@@ -126,8 +195,8 @@ check-floorplan: $(BUILD)/3_place.odb
 ci-flow: check-floorplan
 
 ci: ci-flow
-	signoff run signoff/iex.toml --only lock,design,bench
-	signoff run signoff/iex.toml --early $(BUILD)/3_place.odb
+	signoff run signoff/iex.toml --only lock,design,bench,coverage,mutants -j 8
+	signoff run signoff/iex.toml --early $(BUILD)/3_place.odb -j 8
 
 # CHECKS SEEN TO FAIL
 # Each of the flow's own checks runs once on a broken input and must fail
@@ -172,10 +241,61 @@ check-unconnected-supply: $(BUILD)/2_pdn.odb
 check-floorplan-fails: $(BUILD)/3_place.odb
 	@mkdir -p $(CHECKS)
 	env DB=$< BREAK=pin_side OUTPUT=$(CHECKS)/pin_side.odb openroad -exit -no_init scripts/flow_check.tcl > $(CHECKS)/pin_side.log 2>&1
-	$(call expect_failure,env FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(CHECKS)/pin_side.odb SCAN_CHAINS=0 \
+	$(call expect_failure,env FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(CHECKS)/pin_side.odb SCAN_CHAINS=$(SCAN_CHAINS) \
 	  openroad -exit -no_init scripts/check_floorplan.tcl,not on the top edge)
 
+check-scan-chains-fail: $(BUILD)/3_place.odb
+	@mkdir -p $(CHECKS)
+	env DB=$< BREAK=scan_chain OUTPUT=$(CHECKS)/scan_chain.odb openroad -exit -no_init scripts/flow_check.tcl > $(CHECKS)/scan_chain.log 2>&1
+	$(call expect_failure,env FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(CHECKS)/scan_chain.odb SCAN_CHAINS=$(SCAN_CHAINS) \
+	  openroad -exit -no_init scripts/check_floorplan.tcl,scan chain)
+
 checks: check-withdrawn check-unconstrained check-unmatched check-illegal-macro \
-        check-unconnected-supply check-floorplan-fails
+        check-unconnected-supply check-floorplan-fails check-scan-chains-fail
+
+# SIGN-OFF
+# The flow to GDS, every group of the sign-off command, then the project's
+# own checks.
+signoff: gds
+	signoff run signoff/iex.toml
+	$(MAKE) own-checks
+
+# HAND-OFF VIEWS
+# Liberty is written in one session a corner, from an SDC without driving
+# cells, so that no corner borrows another's figures and no arc counts the
+# clock port's driver.
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow fast
+
+$(VIEWS)/$(TOP)_func.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(TOP)_func_undriven.sdc: $(FLOW_SDC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+	@! grep -q set_driving_cell $@ || { echo "$@: driving cells left"; exit 1; }
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v: $(BUILD)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	$(call run,env VIEW=abstract VIEWS=$(VIEWS) INPUT_DB=$< openroad -exit -no_init flow/views.tcl,views_abstract)
+
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_func_undriven.sdc flow/views.tcl
+	$(call run,env VIEW=liberty TIMING_CORNERS=$* VIEWS=$(VIEWS) INPUT_DB=$< SDC=$(VIEWS)/$(TOP)_func_undriven.sdc \
+	  openroad -exit -no_init flow/views.tcl,views_liberty_$*)
+
+# The kit has one set of extraction rules, so both corners share one extraction.
+$(VIEWS)/$(TOP)_%.spef: $(BUILD)/6_final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/6_final.spef $@
+
+$(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc \
+       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+
+-include scripts/checks.mk
 
 .DELETE_ON_ERROR:

@@ -89,8 +89,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/iex_func.sdc",
-      "constraints/iex_shift.sdc"
+      "constraints/iex_func.sdc"
     ]
   },
   "goal": {

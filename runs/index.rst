@@ -1,0 +1,42 @@
+Run table
+=========
+
+Each row is one flow run of the full design. Setup figures are at the slow
+corner (SS, 5% OCV, 35 ps uncertainty, ideal clocks before the clock tree),
+hold at the fast corner (FF). Overflow is global routing's, or the placer's
+estimate where routing has not run. The records beside this table give the
+tool lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit of the RTL and flow
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC count
+     - Cell area (um2)
+     - Instances
+   * - r01
+     - not recorded (flow scripts before e613df2)
+     - placement
+     - -313.7
+     - -138.3
+     - -1.3
+     - not measured
+     - not run
+     - 13,648.1 with macros
+     - 64,581
+   * - r02
+     - e613df2
+     - placement
+     - -195.3
+     - -109.1
+     - -2.3
+     - 0 (estimate)
+     - not run
+     - 13,665.7 with macros
+     - 64,921
