@@ -1,0 +1,117 @@
+module scan_chains_case (clk, rst_n, hclk, hresetn, scan_en, scan_mode, scan_in, scan_out);
+  input clk;
+  input rst_n;
+  input hclk;
+  input hresetn;
+  input scan_en;
+  input scan_mode;
+  input [7:0] scan_in;
+  output [7:0] scan_out;
+
+  wire chain0_q0;
+  wire chain0_q1;
+  wire chain1_q0;
+  wire chain1_q1;
+  wire chain1_q2;
+  wire chain2_q0;
+  wire chain2_q1;
+  wire chain2_q2;
+  wire chain2_q3;
+  wire chain3_q0;
+  wire chain3_q1;
+  wire chain3_n1;
+  wire chain3_q2;
+  wire chain3_q3;
+  wire chain3_q4;
+  wire chain4_q0;
+  wire chain4_q1;
+  wire chain4_q2;
+  wire chain4_q3;
+  wire chain4_q4;
+  wire chain4_q5;
+  wire chain5_q0;
+  wire chain5_q1;
+  wire chain5_q2;
+  wire chain5_q3;
+  wire chain5_q4;
+  wire chain5_q5;
+  wire chain5_q6;
+  wire chain6_q0;
+  wire chain6_q1;
+  wire chain6_q2;
+  wire chain6_q3;
+  wire chain6_q4;
+  wire chain6_q5;
+  wire chain6_q6;
+  wire chain6_q7;
+  wire chain7_q0;
+  wire chain7_q1;
+  wire chain7_q2;
+  wire chain7_q3;
+  wire chain7_q4;
+  wire chain7_q5;
+  wire chain7_q6;
+  wire chain7_q7;
+  wire chain7_q8;
+
+  SDFHx1_ASAP7_75t_R chain0_flop0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_q0));
+  SDFHx1_ASAP7_75t_R chain0_flop1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain0_q0), .QN(chain0_q1));
+  BUFx2_ASAP7_75t_R chain0_out (.A(chain0_q1), .Y(scan_out[0]));
+
+  SDFHx1_ASAP7_75t_R chain1_flop0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_q0));
+  SDFHx1_ASAP7_75t_R chain1_flop1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain1_q0), .QN(chain1_q1));
+  SDFHx1_ASAP7_75t_R chain1_flop2 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain1_q1), .QN(chain1_q2));
+  BUFx2_ASAP7_75t_R chain1_out (.A(chain1_q2), .Y(scan_out[1]));
+
+  SDFHx1_ASAP7_75t_R chain2_flop0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[2]), .QN(chain2_q0));
+  SDFHx1_ASAP7_75t_R chain2_flop1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain2_q0), .QN(chain2_q1));
+  SDFHx1_ASAP7_75t_R chain2_flop2 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain2_q1), .QN(chain2_q2));
+  SDFHx1_ASAP7_75t_R chain2_flop3 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain2_q2), .QN(chain2_q3));
+  BUFx2_ASAP7_75t_R chain2_out (.A(chain2_q3), .Y(scan_out[2]));
+
+  SDFHx1_ASAP7_75t_R chain3_flop0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_q0));
+  SDFHx1_ASAP7_75t_R chain3_flop1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain3_q0), .QN(chain3_q1));
+  INVx1_ASAP7_75t_L chain3_invert1 (.A(chain3_q1), .Y(chain3_n1));
+  SDFHx1_ASAP7_75t_R chain3_flop2 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain3_n1), .QN(chain3_q2));
+  SDFHx1_ASAP7_75t_R chain3_flop3 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain3_q2), .QN(chain3_q3));
+  SDFHx1_ASAP7_75t_R chain3_flop4 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain3_q3), .QN(chain3_q4));
+  BUFx2_ASAP7_75t_R chain3_out (.A(chain3_q4), .Y(scan_out[3]));
+
+  SDFHx1_ASAP7_75t_R chain4_flop0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[4]), .QN(chain4_q0));
+  SDFHx1_ASAP7_75t_R chain4_flop1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain4_q0), .QN(chain4_q1));
+  SDFHx1_ASAP7_75t_R chain4_flop2 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain4_q1), .QN(chain4_q2));
+  SDFHx1_ASAP7_75t_R chain4_flop3 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain4_q2), .QN(chain4_q3));
+  SDFHx1_ASAP7_75t_R chain4_flop4 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain4_q3), .QN(chain4_q4));
+  SDFHx1_ASAP7_75t_R chain4_flop5 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain4_q4), .QN(chain4_q5));
+  BUFx2_ASAP7_75t_R chain4_out (.A(chain4_q5), .Y(scan_out[4]));
+
+  SDFHx1_ASAP7_75t_R chain5_flop0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_q0));
+  SDFHx1_ASAP7_75t_R chain5_flop1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain5_q0), .QN(chain5_q1));
+  SDFHx1_ASAP7_75t_R chain5_flop2 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain5_q1), .QN(chain5_q2));
+  SDFHx1_ASAP7_75t_R chain5_flop3 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain5_q2), .QN(chain5_q3));
+  SDFHx1_ASAP7_75t_R chain5_flop4 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain5_q3), .QN(chain5_q4));
+  SDFHx1_ASAP7_75t_R chain5_flop5 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain5_q4), .QN(chain5_q5));
+  SDFHx1_ASAP7_75t_R chain5_flop6 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain5_q5), .QN(chain5_q6));
+  BUFx2_ASAP7_75t_R chain5_out (.A(chain5_q6), .Y(scan_out[5]));
+
+  SDFHx1_ASAP7_75t_R chain6_flop0 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(scan_in[6]), .QN(chain6_q0));
+  SDFHx1_ASAP7_75t_R chain6_flop1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain6_q0), .QN(chain6_q1));
+  SDFHx1_ASAP7_75t_R chain6_flop2 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain6_q1), .QN(chain6_q2));
+  SDFHx1_ASAP7_75t_R chain6_flop3 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain6_q2), .QN(chain6_q3));
+  SDFHx1_ASAP7_75t_R chain6_flop4 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain6_q3), .QN(chain6_q4));
+  SDFHx1_ASAP7_75t_R chain6_flop5 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain6_q4), .QN(chain6_q5));
+  SDFHx1_ASAP7_75t_R chain6_flop6 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain6_q5), .QN(chain6_q6));
+  SDFHx1_ASAP7_75t_R chain6_flop7 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(chain6_q6), .QN(chain6_q7));
+  BUFx2_ASAP7_75t_R chain6_out (.A(chain6_q7), .Y(scan_out[6]));
+
+  SDFHx1_ASAP7_75t_R chain7_flop0 (.CLK(hclk), .D(1'b0), .SE(scan_en), .SI(scan_in[7]), .QN(chain7_q0));
+  SDFHx1_ASAP7_75t_R chain7_flop1 (.CLK(hclk), .D(1'b0), .SE(scan_en), .SI(chain7_q0), .QN(chain7_q1));
+  SDFHx1_ASAP7_75t_R chain7_flop2 (.CLK(hclk), .D(1'b0), .SE(scan_en), .SI(chain7_q1), .QN(chain7_q2));
+  SDFHx1_ASAP7_75t_R chain7_flop3 (.CLK(hclk), .D(1'b0), .SE(scan_en), .SI(chain7_q2), .QN(chain7_q3));
+  SDFHx1_ASAP7_75t_R chain7_flop4 (.CLK(hclk), .D(1'b0), .SE(scan_en), .SI(chain7_q3), .QN(chain7_q4));
+  SDFHx1_ASAP7_75t_R chain7_flop5 (.CLK(hclk), .D(1'b0), .SE(scan_en), .SI(chain7_q4), .QN(chain7_q5));
+  SDFHx1_ASAP7_75t_R chain7_flop6 (.CLK(hclk), .D(1'b0), .SE(scan_en), .SI(chain7_q5), .QN(chain7_q6));
+  SDFHx1_ASAP7_75t_R chain7_flop7 (.CLK(hclk), .D(1'b0), .SE(scan_en), .SI(chain7_q6), .QN(chain7_q7));
+  SDFHx1_ASAP7_75t_R chain7_flop8 (.CLK(hclk), .D(1'b0), .SE(scan_en), .SI(chain7_q7), .QN(chain7_q8));
+  BUFx2_ASAP7_75t_R chain7_out (.A(chain7_q8), .Y(scan_out[7]));
+endmodule
