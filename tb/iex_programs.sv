@@ -871,10 +871,16 @@ package iex_programs;
     void'(builder.load(OP_LD, 8, 28, 39'h0C8));
     plan.pauses.push_back(builder.pause());
 
-    // checking off during the corrupted fill, then on
+    // checking off during the corrupted fill
     void'(builder.load(OP_LD, 10, 28, 39'h110));
     void'(builder.load(OP_LD, 11, 28, 39'h110));
     plan.pauses.push_back(builder.pause());
+
+    // a store beside the corrupted line, with injection armed
+    void'(builder.store(OP_SD, 9, -1, data_page(1) + 39'h110));
+    plan.pauses.push_back(builder.pause());
+
+    // checking on, with the line already repaired
     void'(builder.load(OP_LD, 12, 28, 39'h118));
     void'(builder.load(OP_LD, 13, 28, 39'h110));
     plan.pauses.push_back(builder.pause());
@@ -1025,6 +1031,24 @@ package iex_programs;
       void'(builder.store(OP_SD, 6, -1, DUMP_BASE + 39'(12'h320 + 12'(8 * slot))));
       void'(builder.integer_op(OP_ADD, 7, 6, -1, 32'd1));
       plan.pauses.push_back(builder.pause());
+    end
+
+    // a missing load of each register older than a mispredicted branch, read at once on the right path
+    for (int r = 0; r < 32; r++) begin
+      void'(builder.load(OP_LD, r, -1, data_page(2) + 39'(64 * r)));
+      builder.pad(2);
+      void'(builder.branch(OP_JAL, -1, -1, -1, 32'h40, 1'b0));
+      void'(builder.store(OP_SD, r, -1, DUMP_BASE + 39'(12'h400 + 12'(8 * r))));
+    end
+    plan.pauses.push_back(builder.pause());
+
+    // a hit of each register right behind a branch, read at once
+    for (int line = 0; line < 4; line++) void'(builder.load(OP_LD, 1, -1, data_page(3) + 39'(64 * line)));
+    builder.pad(3);
+    for (int r = 0; r < 32; r++) begin
+      void'(builder.branch(OP_JAL, -1, -1, -1, 32'h10, r % 2 == 1));
+      void'(builder.load(OP_LD, r, -1, data_page(3) + 39'(8 * r)));
+      void'(builder.store(OP_SD, r, -1, DUMP_BASE + 39'(12'h500 + 12'(8 * r))));
     end
     builder.finish(plan);
     return plan;

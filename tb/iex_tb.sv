@@ -258,7 +258,9 @@ module iex_tb;
   task automatic front_end_step(bit miss_outstanding, bit tlb_outstanding);
     int accepted;
     accepted = 0;
-    if (presented > 0 && dec_ready === 1'b1 && !window_previous) accepted = presented;
+
+    // Decode shares the core reset, so nothing moves from the first edge after rst_n falls.
+    if (presented > 0 && dec_ready === 1'b1 && !window_now && !window_previous) accepted = presented;
     if (accepted > 0) begin
       if (trace) note($sformatf("accepted %0d from %h", accepted, slot_pc[0]));
       last_activity = cycle;
@@ -286,7 +288,7 @@ module iex_tb;
       else lost_fetch += 3 - accepted;
     end
 
-    if (rdr_valid === 1'b1 && !window_previous) begin
+    if (rdr_valid === 1'b1 && !window_now && !window_previous) begin
       if (trace) note($sformatf("redirect to %h", rdr_target));
       last_activity = cycle;
       if (checking) model.observe_redirect(rdr_target);
@@ -688,7 +690,7 @@ module iex_tb;
         memory_reset();
         complex_reset();
       end
-      if (dec_ready === 1'b1 && presented > 0) fail("an operation accepted during core reset");
+      if (window_previous && dec_ready === 1'b1 && presented > 0) fail("an operation accepted during core reset");
       front_end_step(1'b0, 1'b0);
       if (rst_n !== 1'b1) begin
         // stray pulses on inputs that the reset ignores
@@ -1027,6 +1029,7 @@ module iex_tb;
     $display("workload: %0d operations in %0d cycles, %0d accepted", plan.numbers["body_operations"],
              window_end_cycle - window_start_cycle, window_accepted);
     print_figure("ipc", ipc);
+    if (ipc < 2.4) fail($sformatf("sustained throughput %0.3f operations a cycle, below 2.4", ipc));
     print_figure("slots_lost_redirect", real'(lost_redirect));
     print_figure("slots_lost_wrong_path", real'(window_accepted) - real'(plan.numbers["body_operations"]));
     print_figure("slots_lost_queue_full", real'(lost_queue));
@@ -1078,6 +1081,7 @@ module iex_tb;
       if (measured > worst) worst = measured;
     end
     $display("FIGURE load_to_use_cycles %0d", worst);
+    if (worst > 5) fail($sformatf("load-to-use of %0d cycles, above 5", worst));
     release_pause(6);
     finish_test("load_to_use");
   endtask
@@ -1316,9 +1320,17 @@ module iex_tb;
     settle("after the fill with checking off");
     expect_register(8'h00, 32'h1);
     expect_parity_counts();
-    register_write(8'h00, 32'h3);
+
+    // A store to another line of the set finds the error with injection armed. The job's invalid
+    // write is corrupted too, and its second read of the set counts the error again.
+    register_write(8'h00, 32'h7);
     model.parity_check = 1'b1;
+    model.cache.inject_armed = 1'b1;
     release_pause(4);
+    settle("after the store beside the corrupted line");
+    expect_register(8'h00, 32'h3);
+    expect_parity_counts();
+    release_pause(5);
     settle("after checking on");
     expect_parity_counts();
 
@@ -1326,7 +1338,7 @@ module iex_tb;
     register_write(8'h00, 32'h7);
     register_write(8'h00, 32'h3);
     expect_register(8'h00, 32'h3);
-    release_pause(5);
+    release_pause(6);
     finish_test("parity");
     expect_parity_counts();
   endtask
@@ -1417,13 +1429,20 @@ module iex_tb;
     check_reset_log(fall, rise, 32'h2, 32'h3);
     expect_register(8'h00, 32'h3);
 
-    // AHB reset alone in mid-traffic, at each point of a crossing, then a read in the first cycle after it
+    // AHB reset alone in mid-traffic at each point of a crossing, then a read of another register
+    // in the first cycle after it (CTRL reads 3, every counter 0)
     for (int delay = 1; delay <= 12; delay++) begin
+      bit [7:0] counter_address;
+      bit [7:0] flight_address;
+      bit [7:0] next_address;
+      counter_address = 8'h10 + 8'(4 * (delay % 4));
+      flight_address = delay % 4 < 2 ? 8'h00 : counter_address;
+      next_address = delay % 4 < 2 ? counter_address : 8'h00;
       cycles(20);
       @(negedge hclk);
       ahb_request_write = delay % 2 == 0;
-      ahb_request_address = 8'h00;
-      ahb_request_data = 32'h3;
+      ahb_request_address = flight_address;
+      ahb_request_data = flight_address == 8'h00 ? 32'h3 : 32'h0;
       ahb_request_size = 3'b010;
       ahb_request_idle = 1'b0;
       ahb_requests++;
@@ -1432,13 +1451,14 @@ module iex_tb;
       repeat (delay > 9 ? 24 : (delay % 3 == 0 ? 1 : 3)) @(posedge hclk);
       @(negedge hclk);
       ahb_request_write = 1'b0;
+      ahb_request_address = next_address;
       ahb_requests++;
       @(posedge hclk);
       hresetn <= 1'b1;
       wait (ahb_completions == ahb_requests);
-      if (ahb_result_error || ahb_result_aborted || ahb_result_data != 32'h3) begin
-        fail($sformatf("first read after an AHB reset %0d cycles into a transfer: error %b data %h", delay,
-                       ahb_result_error, ahb_result_data));
+      if (ahb_result_error || ahb_result_aborted || ahb_result_data != (next_address == 8'h00 ? 32'h3 : 32'h0)) begin
+        fail($sformatf("first read of %h after an AHB reset %0d cycles into a transfer to %h: error %b data %h",
+                       next_address, delay, flight_address, ahb_result_error, ahb_result_data));
       end
     end
     finish_test("resets");
