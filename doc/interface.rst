@@ -75,13 +75,15 @@ Decode (north)
    * - ``dec_ready``
      - out
      - 1
-     - The queue accepts every valid slot in this cycle
+     - The slice accepts every valid slot in this cycle
 
 Slot *i* is transferred in a cycle in which ``dec_ready`` and ``dec_valid[i]``
 are both high. The slots of one cycle are in program order and the decode unit
 sends no gaps. ``dec_ready`` is high only in the cycles that the Specification's
-queue rule allows (three entries free, no cancel, no redirect, no TLB request
-outstanding, out of reset).
+queue rule allows (the queue and its input register together hold at most
+``QUEUE_DEPTH`` operations, no cancel, no redirect, no TLB request outstanding,
+out of reset). Accepted operations pass through the input register, so they
+can issue two cycles after they are accepted at the earliest.
 
 Redirect (north)
 ----------------

@@ -45,7 +45,7 @@ gives the design behind them, its floorplan and its timing.
      - ``dec_`` and ``rdr_`` north, ``mem_`` east, ``cpx_`` west, ``ahb_``
        and ``scan_`` south
    * - ``QUEUE_DEPTH``
-     - 8 planned, 6 to 12 allowed after the first synthesis
+     - 6, the depth of the allowed 6 to 12 nearest the size estimate
    * - ``CPX_CREDITS``
      - 4 dispatch credits after reset
 
@@ -59,8 +59,9 @@ Units
    * - Unit
      - Function
    * - Queue
-     - ``QUEUE_DEPTH`` entries of 96 bits, written from the decode port and
-       shifted so that the three oldest entries sit in fixed registers
+     - An input register for one decode transfer, and ``QUEUE_DEPTH`` entries
+       of 96 bits, written from the input register and shifted so that the
+       three oldest entries sit in fixed registers
    * - Grouper and scoreboard
      - Picks the bundle, assigns pipes, registers the crossbar select and keeps
        the pending state of every register
@@ -432,17 +433,27 @@ Queue and grouper
 Queue
 -----
 
+The decode port is registered as it enters. The input register holds the
+three slots and their valid bits of one transfer, and its operations enter the
+queue together in the next cycle, behind the entries left after that cycle's
+issue. When they do not fit, they stay in the input register until they do, so
+an operation accepted in cycle *c* can issue in *c+2* at the earliest.
+
 The queue holds ``QUEUE_DEPTH`` entries. ``dec_ready`` comes from a register
 and is high in a cycle only when all of the following hold in that cycle:
 
-- at least three entries are free
+- the queue and the input register together hold at most ``QUEUE_DEPTH``
+  operations, so the input register empties at the end of the cycle whatever
+  issues
 - no cancel empties the queue
 - ``rdr_valid`` is low
 - no TLB request is outstanding
 - the core domain is out of reset.
 
 While ``dec_ready`` is high, every slot whose ``dec_valid`` bit is set is
-written, in slot order. A slot with its bit clear between set slots is skipped.
+accepted into the input register, and it enters the queue in slot order. A
+slot with its bit clear between set slots is skipped. A cancel empties the
+input register with the queue.
 
 Grouper
 -------
@@ -499,9 +510,11 @@ Branch resolution and redirect
 A1 resolves a branch in EX by comparing its computed next address with the
 address of the next operation in program order. That operation may be a
 younger slot of the same bundle, the oldest operation in RR, or the queue head.
-If it has not arrived, the next address is held and compared with the first
-operation accepted. A mismatch is a misprediction, so a wrong direction and a
-wrong target (indirect jumps included) are both caught.
+If it has not reached the queue head, because it is still in the input
+register or has not been accepted, the next address is held and compared with
+the queue head once the operation gets there. A mismatch is a misprediction,
+so a wrong direction and a wrong target (indirect jumps included) are both
+caught.
 
 On a misprediction the younger slots of the same bundle, every younger
 operation in the pipes and the whole queue are cancelled. ``rdr_valid`` with
@@ -740,25 +753,27 @@ must meet the limit against the run's full-load power.
 The execute cluster has a root clock gate. It is enabled only while something
 can advance:
 
-- an operation offered while ``dec_ready`` is high, or the queue not empty and
-  not frozen
+- operations in the input register that fit in the queue, or the queue not
+  empty and not frozen
 - any pipeline stage valid and not frozen
 - a cancel, misprediction or redirect pending
 - ``cpx_ret_valid``, XR valid or a returned credit
 - the load/store pipe's load completion outputs.
 
 The gate is closed while the pipeline is frozen by a miss and nothing else can
-advance. The load/store pipe, the miss, fill and drain state, the port registers
-that wake the cluster, the configuration registers and the bridge stay on the
-ungated clock. The load/store pipe gates its own register groups, and each
-macro has its own clock gate enabled by its chip enable, so an idle macro sees no
-clock edge.
+advance. The load/store pipe, the miss, fill and drain state, the decode input
+register and the other port registers that wake the cluster, the configuration
+registers and the bridge stay on the ungated clock. The load/store pipe gates
+its own register groups, and each macro has its own clock gate enabled by its
+chip enable, so an idle macro sees no clock edge.
 
 Register groups also have their own gates, on the write enable of each
 register-file register and of each queue entry, on each TLB entry, and on the
-load enable of each pipeline stage register group. Clock gates are ICG cells
-behind a wrapper, with SE on ``scan_en``, and are forced open by reset and by
-``scan_mode``. Gating changes no port behaviour and no cycle count.
+load enable of each pipeline stage register group, and on the data of the
+decode input register, which loads only on an accepted transfer. Clock gates
+are ICG cells behind a wrapper, with SE on ``scan_en``, and are forced open by
+reset and by ``scan_mode``. Gating changes no port behaviour and no cycle
+count.
 
 Scan
 ====
@@ -1193,7 +1208,7 @@ Targets
      - Sign-off timing
    * - Sustained throughput
      - At least 2.4 operations a cycle
-     - 2.56 on the RTL (seed 1)
+     - 2.51 on the RTL (seed 1)
      - ``test=workload`` (``FIGURE ipc``)
    * - Load-to-use
      - At most 5 cycles

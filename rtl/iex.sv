@@ -2,7 +2,7 @@
 module iex
   import iex_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 6
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -285,6 +285,7 @@ module iex
     .gate_force    (gate_force),
     .scan_en       (scan_en),
     .write_enable  (write_enable),
+    .write_present ({xr_valid, m_wb_valid, w_through}),
     .write_rd      (write_rd),
     .write_data    (write_data),
     .through_valid ({m_wb_valid, w_through}),

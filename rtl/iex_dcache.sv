@@ -222,12 +222,21 @@ module iex_dcache (
     end
   end
 
+  // A tag equal to the page has the page's parity, so the hit needs only the parity and valid
+  // bits of the read beside the page's own parity, which is formed while the macros are read.
+  // The full parity tree then stays off the way select.
+  logic       page_parity;
+  logic [3:0] equal_parity_error;
+
+  assign page_parity = ^dc_ppn;
+
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       tag_valid[way] = lookup & cache_on & tag_read[way][24];
       parity_error[way] = lookup & cache_on & parity_check_enable & (^tag_read[way][25:0]);
       tag_equal[way] = tag_read[way][23:0] == dc_ppn;
-      hit_way[way] = tag_valid[way] & tag_equal[way] & !parity_error[way];
+      equal_parity_error[way] = parity_check_enable & (tag_read[way][25] ^ tag_read[way][24] ^ page_parity);
+      hit_way[way] = tag_valid[way] & tag_equal[way] & !equal_parity_error[way];
       select[way][0] = hit_way[way] & !dc_address[3];
       select[way][1] = hit_way[way] & dc_address[3];
     end

@@ -208,7 +208,7 @@ module iex_dcache_miss (
     case (state)
       IDLE: begin
         if (start) begin
-          state_next = start_pending != 4'd0 ? INVALIDATE : WAIT;
+          state_next = state_t'(start_pending != 4'd0 ? INVALIDATE : WAIT);
         end
       end
 
@@ -224,7 +224,7 @@ module iex_dcache_miss (
             state_next = REQUEST;
           end
         end else if (!(job_wait & doubleword_tracked)) begin
-          state_next = job_wrote ? CHECK_READ : REREAD;
+          state_next = state_t'(job_wrote ? CHECK_READ : REREAD);
         end
       end
 
@@ -236,7 +236,7 @@ module iex_dcache_miss (
 
       FILL: begin
         if (last_beat) begin
-          state_next = job_cached ? TAG : REREAD;
+          state_next = state_t'(job_cached ? TAG : REREAD);
         end
       end
 
@@ -249,7 +249,7 @@ module iex_dcache_miss (
       end
 
       CHECK: begin
-        state_next = recheck ? INVALIDATE : REREAD;
+        state_next = state_t'(recheck ? INVALIDATE : REREAD);
       end
 
       default: begin

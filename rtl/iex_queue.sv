@@ -2,7 +2,7 @@
 module iex_queue
   import iex_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 8
+  parameter int QUEUE_DEPTH = 6
 ) (
   input  logic                  clk,
   input  logic                  cluster_clk,
@@ -30,38 +30,75 @@ module iex_queue
   logic [QUEUE_DEPTH-1:0] entry_valid;
   logic [COUNT_WIDTH-1:0] count;
 
+  // INPUT REGISTER
+  // The decode port goes straight into flops on the ungated clock. Their ops enter the queue
+  // in the next cycle, all together, in the first cycle in which they fit behind the entries
+  // left after issue. The ready flop guarantees that they fit whenever it accepts more.
+  logic [2:0]            input_valid;
+  logic [3*OP_WIDTH-1:0] input_op;
+  logic                  input_clk;
+  logic [1:0]            input_count;
+  logic [3:0]            input_fits;
+  logic                  input_enters;
+
+  iex_clock_gate input_gate (
+    .clk         (clk),
+    .enable      ((dec_ready && dec_valid != 3'b000) || gate_force),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_op <= dec_op;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      input_valid <= '0;
+    end else if (dec_ready) begin
+      input_valid <= dec_valid;
+    end else if (input_enters) begin
+      input_valid <= '0;
+    end
+  end
+
+  assign input_count = 2'(input_valid[0]) + 2'(input_valid[1]) + 2'(input_valid[2]);
+
+  always_comb begin
+    for (int shift = 0; shift < 4; shift++) begin
+      input_fits[shift] = (COUNT_WIDTH + 2)'(count) + (COUNT_WIDTH + 2)'(input_count) <=
+                          (COUNT_WIDTH + 2)'(QUEUE_DEPTH + shift);
+    end
+  end
+
+  assign input_enters = input_fits[issue_count];
+
   // INCOMING SLOTS
   // Valid slots are packed towards slot 0 so that a gap is skipped.
   op_t [2:0]  slot_op;
   op_t [2:0]  incoming;
-  logic [1:0] incoming_count;
-  logic [1:0] accept_count;
 
   always_comb begin
     for (int slot = 0; slot < 3; slot++) begin
-      slot_op[slot] = dec_op[OP_WIDTH*slot +: OP_WIDTH];
+      slot_op[slot] = input_op[OP_WIDTH*slot +: OP_WIDTH];
     end
 
-    if (dec_valid[0]) begin
+    if (input_valid[0]) begin
       incoming[0] = slot_op[0];
-    end else if (dec_valid[1]) begin
+    end else if (input_valid[1]) begin
       incoming[0] = slot_op[1];
     end else begin
       incoming[0] = slot_op[2];
     end
 
-    if (dec_valid[0] && dec_valid[1]) begin
+    if (input_valid[0] && input_valid[1]) begin
       incoming[1] = slot_op[1];
     end else begin
       incoming[1] = slot_op[2];
     end
 
     incoming[2] = slot_op[2];
-
-    incoming_count = 2'(dec_valid[0]) + 2'(dec_valid[1]) + 2'(dec_valid[2]);
   end
-
-  assign accept_count = dec_ready ? incoming_count : 2'd0;
 
   // NEXT ENTRIES
   // Each shift amount gets its own candidate from early signals; the issue count picks last.
@@ -81,7 +118,7 @@ module iex_queue
         slot_index = (COUNT_WIDTH + 2)'(position) - (COUNT_WIDTH + 2)'(count);
 
         candidate_op[index][shift] = incoming[slot_index[1:0] % 3];
-        candidate_valid[index][shift] = slot_index < (COUNT_WIDTH + 2)'(accept_count);
+        candidate_valid[index][shift] = slot_index < (COUNT_WIDTH + 2)'(input_count) && input_fits[shift];
 
         if (position < QUEUE_DEPTH) begin
           if (entry_valid[position]) begin
@@ -123,29 +160,35 @@ module iex_queue
       count <= '0;
     end else begin
       entry_valid <= next_valid;
-      count <= count - COUNT_WIDTH'(issue_count) + COUNT_WIDTH'(accept_count);
+      count <= count - COUNT_WIDTH'(issue_count) + (input_enters ? COUNT_WIDTH'(input_count) : '0);
     end
   end
 
   // DECODE READY
   // The ready flop runs on the ungated clock, so it follows the queue even while the cluster is idle.
-  // Room is worked out for every issue count, which then selects, to keep the grouper path short.
+  // It is high when the queue and the input register hold at most QUEUE_DEPTH ops, so the input
+  // register empties in that cycle whatever issues. Room is worked out for every issue count and
+  // every number of ops offered, which select last, to keep the grouper and the port short.
   // A cancel lowers the port in its own cycle through one gate after the cancel flop, which keeps
   // branch resolution off the ready flop.
-  logic [COUNT_WIDTH:0] filled;
-  logic [3:0]           room;
-  logic                 ready_next;
-  logic                 ready_stored;
+  logic [COUNT_WIDTH+1:0] held;
+  logic [1:0]             offered_count;
+  logic [3:0]             room [4];
+  logic                   ready_next;
+  logic                   ready_stored;
 
-  assign filled = (COUNT_WIDTH + 1)'(count) + (COUNT_WIDTH + 1)'(accept_count);
+  assign held = (COUNT_WIDTH + 2)'(count) + (COUNT_WIDTH + 2)'(input_count);
+  assign offered_count = dec_ready ? 2'(dec_valid[0]) + 2'(dec_valid[1]) + 2'(dec_valid[2]) : 2'd0;
 
   always_comb begin
     for (int shift = 0; shift < 4; shift++) begin
-      room[shift] = filled <= (COUNT_WIDTH + 1)'(QUEUE_DEPTH - 3 + shift);
+      for (int offered = 0; offered < 4; offered++) begin
+        room[shift][offered] = held + (COUNT_WIDTH + 2)'(offered) <= (COUNT_WIDTH + 2)'(QUEUE_DEPTH + shift);
+      end
     end
   end
 
-  assign ready_next = (flush || room[issue_count]) && !ready_block_next;
+  assign ready_next = (flush || room[issue_count][offered_count]) && !ready_block_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -163,6 +206,7 @@ module iex_queue
   assign head_op[2] = entry[2];
   assign head_valid = entry_valid[2:0];
 
-  assign busy = (dec_ready && dec_valid != 3'b000) || flush || (entry_valid[0] && !hold);
+  // The input register wakes the cluster only when its ops can enter without an issue.
+  assign busy = (input_valid != 3'b000 && input_fits[0]) || flush || (entry_valid[0] && !hold);
 
 endmodule

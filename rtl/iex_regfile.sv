@@ -6,6 +6,7 @@ module iex_regfile (
 
   // write ports: A0 W, A1 W, load result, complex return
   input  logic [3:0]  write_enable,
+  input  logic [3:0]  write_present,   // the port holds a result, written or not
   input  logic [4:0]  write_rd [4],
   input  logic [63:0] write_data [4],
 
@@ -20,7 +21,9 @@ module iex_regfile (
   logic [63:0] storage [32];
 
   // WRITE
-  // The scoreboard and the pairwise rule never let two ports write one register in a cycle.
+  // The scoreboard and the pairwise rule never let two ports hold results for one register in a
+  // cycle, cancelled or not. The data therefore select on the ports' stored valid bits, and the
+  // late cancel and translation checks reach only the clock gate enables.
   for (genvar number = 0; number < 32; number++) begin : gen_register
     logic        register_write;
     logic [63:0] register_data;
@@ -32,6 +35,8 @@ module iex_regfile (
       for (int port = 0; port < 4; port++) begin
         if (write_enable[port] && write_rd[port] == 5'(number)) begin
           register_write = 1'b1;
+        end
+        if (write_present[port] && write_rd[port] == 5'(number)) begin
           register_data = register_data | write_data[port];
         end
       end
