@@ -40,3 +40,13 @@ tool lines, the cause and the fix.
      - not run
      - 13,665.7 with macros
      - 64,921
+   * - r03
+     - bc14a8e (RTL), e613df2 (flow)
+     - placement
+     - +10.6
+     - 0
+     - -3.2
+     - 0 (estimate)
+     - not run
+     - 13,542.0 with macros
+     - 63,310
