@@ -296,6 +296,6 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
 
--include scripts/checks.mk
+include scripts/checks.mk
 
 .DELETE_ON_ERROR:

@@ -19,7 +19,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
+set_load 10 [all_outputs]
 
 # CORE CLOCK INTERFACES
 set core [at_mean_arrival clk]

@@ -19,56 +19,57 @@ set_case_analysis 1 [get_ports {scan_en scan_mode}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
+set_load 10 [all_outputs]
 
 # CORE CLOCK INTERFACES
+# Each functional port keeps its share of the period from func.
 set core [at_mean_arrival clk]
 
-set_input_delay {*}$core -max 530 [get_ports {dec_valid* dec_op*}]
+set_input_delay {*}$core -max 4510 [get_ports {dec_valid* dec_op*}]
 set_input_delay {*}$core -min 0 [get_ports {dec_valid* dec_op*}]
-set_output_delay {*}$core -max 530 [get_ports dec_ready]
+set_output_delay {*}$core -max 4510 [get_ports dec_ready]
 set_output_delay {*}$core -min 0 [get_ports dec_ready]
 
-set_output_delay {*}$core -max 640 [get_ports rdr_*]
+set_output_delay {*}$core -max 5440 [get_ports rdr_*]
 set_output_delay {*}$core -min 0 [get_ports rdr_*]
 
-set_input_delay {*}$core -max 470 [get_ports mem_* -filter "direction == input"]
+set_input_delay {*}$core -max 4000 [get_ports mem_* -filter "direction == input"]
 set_input_delay {*}$core -min 0 [get_ports mem_* -filter "direction == input"]
-set_output_delay {*}$core -max 590 [get_ports mem_* -filter "direction == output"]
+set_output_delay {*}$core -max 5020 [get_ports mem_* -filter "direction == output"]
 set_output_delay {*}$core -min 0 [get_ports mem_* -filter "direction == output"]
 
-set_input_delay {*}$core -max 590 [get_ports cpx_* -filter "direction == input"]
+set_input_delay {*}$core -max 5020 [get_ports cpx_* -filter "direction == input"]
 set_input_delay {*}$core -min 0 [get_ports cpx_* -filter "direction == input"]
-set_output_delay {*}$core -max 590 [get_ports cpx_* -filter "direction == output"]
+set_output_delay {*}$core -max 5020 [get_ports cpx_* -filter "direction == output"]
 set_output_delay {*}$core -min 0 [get_ports cpx_* -filter "direction == output"]
 
-# Chains 0 to 6 shift on clk.
-set_input_delay {*}$core -max 590 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# Scan ports meet the tester's logic, which gets half the period.
+set_input_delay {*}$core -max 5000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core -max 590 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max 5000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-
-# Test controls come from the tester on the core clock
-set_input_delay {*}$core -max 590 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -max 5000 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
 
 # AHB CLOCK INTERFACES
 set fabric [at_mean_arrival hclk]
 
-set_input_delay {*}$fabric -max 1000 [get_ports {ahb_* hresetn} -filter "direction == input"]
+set_input_delay {*}$fabric -max 4000 [get_ports {ahb_* hresetn} -filter "direction == input"]
 set_input_delay {*}$fabric -min 0 [get_ports {ahb_* hresetn} -filter "direction == input"]
-set_output_delay {*}$fabric -max 1000 [get_ports ahb_* -filter "direction == output"]
+set_output_delay {*}$fabric -max 4000 [get_ports ahb_* -filter "direction == output"]
 set_output_delay {*}$fabric -min 0 [get_ports ahb_* -filter "direction == output"]
 
-# Chain 7 shifts on hclk.
-set_input_delay {*}$fabric -max 1000 [get_ports {scan_in[7]}]
+# Chain 7 shifts on hclk, and scan_en reaches its flops too.
+set_input_delay {*}$fabric -max 5000 [get_ports {scan_in[7]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -max 5000 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$fabric -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 
 # RESET
-# With the synchronizer bypassed, rst_n is held by the tester and timed as a core input.
-set_input_delay {*}$core -max 590 [get_ports rst_n]
+# With the synchronizer bypassed, rst_n is driven by the tester like a scan input.
+set_input_delay {*}$core -max 5000 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # CLOCK CROSSINGS

@@ -8,10 +8,11 @@ fault that held for the architecture as it then stood, with its fix and the
 test or run that covers it. Rows DR-1 to DR-16 come from the first review and
 R2-1 to R2-6 from the second. Every fix is part of the Specification.
 
-Bench runs are named by their plusargs (``test=miss``). The bench runs have
-been run on the RTL. The sign-off checks, the gate-level and four-state runs and
-the placed timing named here have not been run yet. The run table in ``runs/``
-records each run as it is made.
+Bench runs are named by their plusargs (``test=miss``). The bench runs, the
+four-state Icarus run and the placed timing at the slow corner have been run
+(runs r02 and r03). The gate-level runs and the other sign-off checks named here
+have not been run yet. The run table in ``runs/`` records each run as it is
+made.
 
 .. list-table::
    :header-rows: 1

@@ -19,7 +19,9 @@ results. The load/store pipe owns a 16-entry micro-TLB and a 16 KB four-way data
 cache built from twelve SRAM macros.
 
 We build the slice as one flat block, the module ``iex``, on ASAP7 at 850 MHz.
-It is about 50,000 instances (estimate) with twelve macros. A partition would
+It was planned at about 50,000 instances with twelve macros. The first
+synthesis at ``QUEUE_DEPTH`` 6 gives 55,785 cells without ABC's buffers, so the
+planned size is corrected to about 56,000 cells. A partition would
 add views and budgets without removing any critical path, since the three hard
 loops all run through the middle of the block.
 
@@ -801,8 +803,10 @@ The core is a rectangle of width 1.3 times its height, sized so that standard
 cells and macros fill 50% of it at the start. Height and width are rounded to a
 2.16 um step (8 rows, 40 sites and 45 M4 tracks), so that rows, M4 tracks and
 macro pins share one grid. The rounding keeps the area and puts the ratio within
-about 2% of 1.3. The cell area is an estimate until the first synthesis gives
-it, and every size below follows from the table's first two rows.
+about 2% of 1.3. The cell area is the synthesized area without ABC's buffers,
+from the first synthesis at ``QUEUE_DEPTH`` 6 (run r03), and every size below
+follows from the table's first two rows. The floorplan script derives the same
+figures from the netlist at each run.
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -812,31 +816,31 @@ it, and every size below follows from the table's first two rows.
      - Value
      - Rule
    * - Standard-cell area *C*
-     - 5,500 um\ :sup:`2`
-     - Estimate, replaced by the first synthesis
+     - 7,089 um\ :sup:`2`
+     - First synthesis, without ABC's buffers
    * - Macro area *M*
      - 5,969 um\ :sup:`2`
      - 8 x 16.72 x 42.0 plus 4 x 14.63 x 6.0
    * - Core height
-     - 131.76 um (488 rows)
+     - 142.56 um (528 rows)
      - sqrt(2 (*C* + *M*) / 1.3), rounded to 2.16 um
    * - Core width
-     - 174.96 um
+     - 183.60 um
      - 2 (*C* + *M*) / height, rounded to 2.16 um
    * - Core area
-     - 23,053 um\ :sup:`2`
+     - 26,174 um\ :sup:`2`
      - Width x height
    * - Die
-     - 179.28 x 136.08 um
+     - 187.92 x 146.88 um
      - Core with 2.16 um on each side
    * - Macro share of the core
-     - 25.9%
+     - 22.8%
      - *M* / core area
    * - Cell share of the core
-     - 23.9%
+     - 27.1%
      - *C* / core area
    * - Cell density outside the macros
-     - 32%
+     - 35%
      - *C* / (core area - *M*)
 
 The low starting density leaves room for scan, which adds 11 to 13% of cell

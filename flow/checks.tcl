@@ -102,9 +102,12 @@ proc check_constraints {} {
 
 # The flow leaves scan_en free, so that shift paths are timed with the
 # functional ones and hold repair covers the chains; sign-off holds each mode
-# by case analysis.
+# by case analysis. scan_en itself is static in func and has half of the
+# 10 ns shift period, so its setup is left to the shift mode: timed against
+# the func period its tree of several thousand loads would drive setup repair.
 proc read_flow_constraints {file} {
   read_constraints $file
   unset_case_analysis [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
   check_constraints
 }

@@ -2,9 +2,13 @@ set libraries build/platform/asap7/lib/NLDM
 source build/platform/asap7/liberty_suppressions.tcl
 
 # CORNERS
-# Slow for setup, fast for hold. The SRAMs have one view, read at both.
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# Slow for setup, fast for hold. The SRAMs have one view, read at both. A view
+# of the block is written with one corner alone (TIMING_CORNERS).
+set processes {slow SS fast FF}
+set timing_corners [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : "slow fast"}]
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+  set process [dict get $processes $corner]
   foreach flavour $::env(VT_LIST) {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
       # The fast SIMPLE RVT view is there twice, under its old and new date.

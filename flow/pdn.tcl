@@ -40,6 +40,31 @@ add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
+# FEED POINTS
+# The SoC's straps above M9 land on the block's M9 straps of their own net:
+# VDD rows every 24 um from 6 um, VSS rows every 24 um from 18 um, on every
+# strap of the net, counted from the core's lower-left corner. The list is the
+# sign-off configuration's power sources for this core.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
+set channel [open $::env(REPORTS)/power_sources.toml w]
+puts $channel {[power]}
+foreach {net strap_start row_start} {VDD 7.4 6.0 VSS 2.0 18.0} {
+  set points {}
+  for {set y $row_start} {$y <= $core_height} {set y [expr {$y + 24.0}]} {
+    for {set x $strap_start} {$x <= $core_width} {set x [expr {$x + 10.8}]} {
+      lappend points [format {["M9", %.2f, %.2f]} [expr {$core_left + $x}] [expr {$core_bottom + $y}]]
+    }
+  }
+  puts $channel "sources.$net = \[[join $points {, }]\]"
+  puts "pdn: [llength $points] $net feed points"
+}
+close $channel
+
 # CHECKS
 check_supplies
 

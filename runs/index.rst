@@ -50,3 +50,13 @@ tool lines, the cause and the fix.
      - not run
      - 13,542.0 with macros
      - 63,310
+   * - r04
+     - earlier RTL of r02, scripts of the commit after bc14a8e
+     - routed and finished (stages run by hand)
+     - -319.2
+     - not summarised
+     - -4.5 (fast)
+     - 0
+     - 4 router violations
+     - not summarised
+     - not summarised

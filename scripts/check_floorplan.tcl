@@ -226,31 +226,39 @@ foreach bterm [$block getBTerms] {
 puts "routing layers: signals $min_layer to $max_layer"
 
 # SCAN CHAINS
-# Before stitching no scan flop may stand and every scan output is tied; after
-# it, each chain runs from its scan_in to its scan_out within one clock.
-set scan_flops 0
+# Every flop but the first synchronizer stages and the reset synchronizer is a
+# scan flop, and each chain runs from its scan input to its scan output within
+# one clock. The seven core chains differ by one flop at most.
+source flow/scan_netlist.tcl
+set domains [register_domains {clk hclk}]
+set first_stages [synchronizer_first_stages $domains]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+  set master [[$inst getMaster] getName]
+  if {[is_register [$inst getMaster]] && ![string match SDFH* $master] && ![string match DFFASRHQN* $master] &&
+      [$inst getName] ni $first_stages} {
+    fault "register [$inst getName] ($master) is no scan flop"
   }
 }
-if {$scan_chains == 0} {
-  if {$scan_flops} {
-    fault "$scan_flops scan flops before stitching"
-  }
-  foreach index {0 1 2 3 4 5 6 7} {
-    set net [[$block findBTerm "scan_out\[$index\]"] getNet]
-    set driver [$net getFirstOutput]
-    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-    }
-    if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
-      fault "scan_out\[$index\] is not tied before stitching"
-    }
-  }
-  puts "scan chains: not stitched yet, no scan flops and scan outputs tied"
+if {[catch {trace_scan_chains $domains $::env(REPORTS)/check_floorplan_chains.txt} chains]} {
+  fault "scan chain: $chains"
 } else {
-  fault "scan chains: stitching is not part of this flow yet, expected $scan_chains chains"
+  set lengths {}
+  dict for {index chain} $chains {
+    lassign $chain clock length
+    if {$clock ne [expr {$index == 7 ? "hclk" : "clk"}]} {
+      fault "scan chain $index is on $clock"
+    }
+    if {$index < 7} {
+      lappend lengths $length
+    }
+  }
+  if {[dict size $chains] != $scan_chains} {
+    fault "scan chains: [dict size $chains], not $scan_chains"
+  }
+  if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+    fault "scan chain lengths $lengths differ by more than one flop"
+  }
+  puts "scan chains: [dict size $chains] chains of $lengths and [lindex [dict get $chains 7] 1] flops"
 }
 
 if {[llength $faults]} {

@@ -35,6 +35,14 @@ switch [expr {[info exists ::env(BREAK)] ? $::env(BREAK) : ""}] {
     odb::dbBox_create $pin [[ord::get_db_tech] findLayer M5] 40000 [$die yMin] 40096 [expr {[$die yMin] + 400}]
     $pin setPlacementStatus PLACED
   }
+  scan_chain {
+    foreach inst [$block getInsts] {
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        [$inst findITerm SI] disconnect
+        break
+      }
+    }
+  }
   default {
     error "unknown damage $::env(BREAK)"
   }

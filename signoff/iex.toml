@@ -49,6 +49,12 @@ modes = ["func"]
 input_ns = [0.0, 1.0]
 
 [[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
 name = "dec_*"
 modes = ["shift"]
 input_ns = [0.0, 4.51]
