@@ -46,7 +46,7 @@ tool lines, the cause and the fix.
      - +10.6
      - 0
      - -3.2
-     - 0 (estimate)
+     - not measured
      - not run
      - 13,542.0 with macros
      - 63,310
@@ -60,3 +60,13 @@ tool lines, the cause and the fix.
      - 4 router violations
      - not summarised
      - not summarised
+   * - r05
+     - c2d21fc
+     - placement with scan flops (make ci-flow)
+     - +0.2
+     - 0
+     - +2.3
+     - not measured
+     - not run
+     - 14,120.0 with macros
+     - 63,602

@@ -7,50 +7,68 @@ file through a crossbar with full bypass, and executes them in two integer pipes
 and a load/store pipe with a 16-entry micro-TLB and a 16 KB four-way data cache
 in twelve SRAM macros. It is one flat block, `iex`, on ASAP7 at 850 MHz.
 
-![placed layout, run r02](runs/r02_place.png)
+![placed layout, run r05](runs/r05_place.png)
 
 ## Targets and results
 
-Figures come from commit e613df2 (RTL and flow) unless the row says otherwise.
-The run names refer to `runs/index.rst`.
+The figures come from commit c2d21fc (RTL of bc14a8e). Run names refer to
+`runs/index.rst`, where each run has its record. The design is not signed off:
+no routed database of this RTL exists yet and `signoff` has run only the groups
+named below.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock | 850 MHz (1176 ps) at SS, 5% OCV | setup WNS -195.3 ps after placement | r02 |
-| Hold | at FF, 8 ps uncertainty | -2.3 ps after placement | r02 |
-| Sustained throughput | at least 2.4 operations per cycle | 2.567 | bench, test=workload |
-| Load-to-use | at most 5 cycles | 4 | bench, test=load_to_use |
-| Instances | about 50,000 (estimate) | 56,515 cells after synthesis without ABC buffers | r02 |
-| Starting utilization, aspect | 50%, 1.3:1 | 50.1%, 183.60 x 142.56 um | r02 |
-| Idle standard-cell power | at most 15% of full load | not measured yet | |
-| SLVT share | at most 25% of cells | 0% | r02 |
-| Static IR drop | 2% per rail | not signed off; placement estimate 2.1% on VSS for cells, SRAM grid open | r02 |
-| Coverage | 90% of lines and branches | passes (signoff coverage) | |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30, 16 of 20 | |
+| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | WNS +0.2 ps after placement with scan flops, ideal clocks | r05 |
+| Hold | 0 ps at FF, 8 ps uncertainty | +2.3 ps after placement | r05 |
+| Setup and hold after routing | as above | not measured on this RTL (r04, earlier RTL: -319.2 ps, hold -4.5 ps) | r04 |
+| Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload` |
+| Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use` |
+| Size | about 50,000 instances (estimate) | 55,785 cells after synthesis without ABC buffers, 63,602 instances placed; planned size corrected to about 56,000 | r05 |
+| Starting utilization, aspect | 50%, 1.3:1 | 49.9%, core 183.60 x 142.56 um | r05 |
+| Idle standard-cell power | at most 15% of full load | 3.1% in both idle windows, an estimate on the r02 placement without a clock tree | `make check-idle-power` at dc15a08 |
+| SLVT share | at most 25% of cells | 0% | r05 |
+| Static IR drop | 2% per rail | not met: 420 mV on VDD at the tag macros with the specification's feed points | r04 |
+| Coverage | 90% of lines and branches | passes | `signoff --only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff --only mutants` |
+| Four-state run | no control output unknown after reset | passes (903 samples) | `make check-four-state` |
+| Scan | full scan, 8 chains (7 clk, 1 hclk) | 7 chains of 1,043 or 1,044 flops on clk, 47 flops on hclk; shift simulation passed on the r04 database | r04 |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table in `doc/`, the
-full-size RTL, the reference model and the twelve-run testbench (all runs pass,
-coverage passes), the constraints for both modes, and the flow through
-placement.
+Closed:
 
-Open: setup timing after placement (r02 misses by 195 ps at the decode port),
-one mutant short of the bar, scan insertion, clock tree, routing, GDS, the
-hand-off views and every sign-off group beyond `lock`, `design`, `bench` and
-`coverage`. Each miss stands in `signoff/pending`. The design is not signed off.
+- the specification, the interface, the rebank note, the integration notes
+  and the review table in `doc/`
+- the full-size RTL, the reference model and the twelve-run testbench; all
+  runs pass, and coverage and mutants meet their bars
+- the constraints for `func` and `shift`, and the flow through placement,
+  which meets setup and hold at placement with scan flops in
+- the project's own checks (four-state run, SLVT share, idle power, clock
+  figures, scan shift), each shown to fail on a broken input
+
+Open:
+
+- clock tree, routing and finish of the present RTL; the scripts ran once on an
+  earlier RTL (r04) and left four M4 spacing faults where data macros abut
+- the SRAM supply grid, whose static drop is far over 2% (r04)
+- a whole `make signoff` run from a clean checkout, and with it gate-level
+  simulation, equivalence, timing, power, IR, DRC and LVS sign-off
+- RTL freeze, which is not declared yet
 
 ## Use
 
 Tools needed on the machine: the sign-off command `signoff`, Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make and
-Python 3, with ASAP7 and OpenROAD-flow-scripts' platform files under
+`read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout, GNU make and
+Python 3, with ASAP7 and the OpenROAD-flow-scripts platform files under
 `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through placement, the early sign-off run on the placed database and the floorplan check |
-| `make place` | synthesis, floorplan, power grid and placement into `build/iex/` |
-| `make checks` | runs each own check on a broken input and expects it to fail |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through placement, the early sign-off run on the placed database and the floorplan check (about 35 minutes) |
+| `make place` | synthesis, floorplan, power grid, scan swap, placement and stitching into `build/iex/` |
+| `make gds` | the flow on to the clock tree, routing, finish and GDS |
+| `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
+| `make signoff` | the flow to GDS, every group of `signoff`, then the project's own checks |
+| `make checks own-checks-fail` | runs each own check on a broken input and expects it to fail |
 
 `build/` holds every generated file and may be a link to a cache folder.
