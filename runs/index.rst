@@ -70,3 +70,13 @@ tool lines, the cause and the fix.
      - not run
      - 14,120.0 with macros
      - 63,602
+   * - r06
+     - fd37ce5
+     - clock tree (placement parasitics)
+     - -35.1
+     - -0.1
+     - +0.9 (fast)
+     - not measured
+     - not run
+     - not summarised
+     - not summarised
