@@ -107,6 +107,7 @@ module iex_queue
   op_t [QUEUE_DEPTH-1:0]  next_op;
   logic [QUEUE_DEPTH-1:0] next_valid;
   logic [QUEUE_DEPTH-1:0] entry_load;
+  logic [QUEUE_DEPTH-1:0] entry_may_load;
 
   always_comb begin
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
@@ -131,23 +132,28 @@ module iex_queue
       next_op[index] = candidate_op[index][issue_count];
       next_valid[index] = candidate_valid[index][issue_count] && !flush;
       entry_load[index] = next_valid[index] && (issue_count != 2'd0 || !entry_valid[index]);
+      entry_may_load[index] = candidate_valid[index][0] || candidate_valid[index][1] || candidate_valid[index][2] || candidate_valid[index][3];
     end
   end
 
   // ENTRY REGISTERS
+  // The gate opens on early signals alone, since a gate is clocked ahead of its
+  // registers; the issue count then selects load or hold at the flops.
   for (genvar index = 0; index < QUEUE_DEPTH; index++) begin : gen_entry
     logic entry_clk;
     op_t  stored;
 
     iex_clock_gate entry_gate (
       .clk         (cluster_clk),
-      .enable      (entry_load[index] || gate_force),
+      .enable      (entry_may_load[index] || gate_force),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= next_op[index];
+      if (entry_load[index]) begin
+        stored <= next_op[index];
+      end
     end
 
     assign entry[index] = stored;
