@@ -80,3 +80,13 @@ tool lines, the cause and the fix.
      - not run
      - not summarised
      - not summarised
+   * - r07
+     - fac1136
+     - clock tree (placement parasitics)
+     - -21.1 (placed -29.1)
+     - -0.17 (placed -0.81)
+     - +3.1 (fast)
+     - not measured
+     - not run
+     - 14,268.0 with macros (placed)
+     - 64,835 (placed)
