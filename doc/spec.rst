@@ -772,7 +772,10 @@ chip enable, so an idle macro sees no clock edge.
 Register groups also have their own gates, on the write enable of each
 register-file register and of each queue entry, on each TLB entry, and on the
 load enable of each pipeline stage register group, and on the data of the
-decode input register, which loads only on an accepted transfer. Clock gates
+decode input register, which loads only on an accepted transfer. A queue
+entry's gate opens whenever any shift of that cycle could load the entry, and
+the issue count then selects load or hold at the entry's flops, because a gate
+is clocked ahead of its registers and the issue count comes late. Clock gates
 are ICG cells behind a wrapper, with SE on ``scan_en``, and are forced open by
 reset and by ``scan_mode``. Gating changes no port behaviour and no cycle
 count.
