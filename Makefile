@@ -254,11 +254,16 @@ checks: check-withdrawn check-unconstrained check-unmatched check-illegal-macro 
         check-unconnected-supply check-floorplan-fails check-scan-chains-fail
 
 # SIGN-OFF
-# The flow to GDS, every group of the sign-off command, then the project's
-# own checks.
-signoff: gds
-	signoff run signoff/iex.toml
-	$(MAKE) own-checks
+# The flow to GDS and the hand-off views, every group of the sign-off command,
+# then the project's own checks. The own checks run whatever the command's
+# verdict; the target fails if either fails.
+SIGNOFF_CORES ?= 8
+
+signoff: gds views
+	@status=0; \
+	signoff run signoff/iex.toml --record -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # Liberty is written in one session a corner, from an SDC without driving
