@@ -18,7 +18,7 @@ CLOCK_PERIOD_PS := $(call design,round(d["clocks"][0]["period_ns"] * 1000))
 FLOW_SDC = constraints/iex_func.sdc
 ROUTE_THREADS ?= 8
 
-.PHONY: all setup synth floorplan pdn scan place cts route final gds image signoff views ir ci ci-flow checks \
+.PHONY: all setup synth floorplan pdn scan place cts route final gds image signoff views ir ci ci-flow ci-function checks \
         check-floorplan check-withdrawn check-unconstrained check-unmatched check-illegal-macro \
         check-unconnected-supply check-floorplan-fails check-scan-chains-fail FORCE
 
@@ -194,9 +194,15 @@ check-floorplan: $(BUILD)/3_place.odb
 
 ci-flow: check-floorplan
 
-ci: ci-flow
-	signoff run signoff/iex.toml --only lock,design,bench,coverage,mutants -j 8
-	signoff run signoff/iex.toml --early $(BUILD)/3_place.odb -j 8
+# The function groups run beside the flow (make -j 2 ci), each run of the
+# command in a folder of its own.
+CI_CORES ?= 6
+
+ci-function:
+	signoff run signoff/iex.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out build/signoff/ci-function
+
+ci: ci-flow ci-function
+	signoff run signoff/iex.toml --early $(BUILD)/3_place.odb -j 8 --out build/signoff/ci-early
 
 # CHECKS SEEN TO FAIL
 # Each of the flow's own checks runs once on a broken input and must fail

@@ -27,6 +27,27 @@ sdc = ["constraints/iex_func.sdc"]
 name = "shift"
 sdc = ["constraints/iex_shift.sdc"]
 
+# POWER
+# The SoC's feed points on the M9 straps, as flow/pdn.tcl writes them to
+# reports/power_sources.toml for this core (one line per strap row).
+[power]
+sources.VDD = [
+  ["M9", 9.56, 8.16], ["M9", 20.36, 8.16], ["M9", 31.16, 8.16], ["M9", 41.96, 8.16], ["M9", 52.76, 8.16], ["M9", 63.56, 8.16], ["M9", 74.36, 8.16], ["M9", 85.16, 8.16], ["M9", 95.96, 8.16], ["M9", 106.76, 8.16], ["M9", 117.56, 8.16], ["M9", 128.36, 8.16], ["M9", 139.16, 8.16], ["M9", 149.96, 8.16], ["M9", 160.76, 8.16], ["M9", 171.56, 8.16], ["M9", 182.36, 8.16],
+  ["M9", 9.56, 32.16], ["M9", 20.36, 32.16], ["M9", 31.16, 32.16], ["M9", 41.96, 32.16], ["M9", 52.76, 32.16], ["M9", 63.56, 32.16], ["M9", 74.36, 32.16], ["M9", 85.16, 32.16], ["M9", 95.96, 32.16], ["M9", 106.76, 32.16], ["M9", 117.56, 32.16], ["M9", 128.36, 32.16], ["M9", 139.16, 32.16], ["M9", 149.96, 32.16], ["M9", 160.76, 32.16], ["M9", 171.56, 32.16], ["M9", 182.36, 32.16],
+  ["M9", 9.56, 56.16], ["M9", 20.36, 56.16], ["M9", 31.16, 56.16], ["M9", 41.96, 56.16], ["M9", 52.76, 56.16], ["M9", 63.56, 56.16], ["M9", 74.36, 56.16], ["M9", 85.16, 56.16], ["M9", 95.96, 56.16], ["M9", 106.76, 56.16], ["M9", 117.56, 56.16], ["M9", 128.36, 56.16], ["M9", 139.16, 56.16], ["M9", 149.96, 56.16], ["M9", 160.76, 56.16], ["M9", 171.56, 56.16], ["M9", 182.36, 56.16],
+  ["M9", 9.56, 80.16], ["M9", 20.36, 80.16], ["M9", 31.16, 80.16], ["M9", 41.96, 80.16], ["M9", 52.76, 80.16], ["M9", 63.56, 80.16], ["M9", 74.36, 80.16], ["M9", 85.16, 80.16], ["M9", 95.96, 80.16], ["M9", 106.76, 80.16], ["M9", 117.56, 80.16], ["M9", 128.36, 80.16], ["M9", 139.16, 80.16], ["M9", 149.96, 80.16], ["M9", 160.76, 80.16], ["M9", 171.56, 80.16], ["M9", 182.36, 80.16],
+  ["M9", 9.56, 104.16], ["M9", 20.36, 104.16], ["M9", 31.16, 104.16], ["M9", 41.96, 104.16], ["M9", 52.76, 104.16], ["M9", 63.56, 104.16], ["M9", 74.36, 104.16], ["M9", 85.16, 104.16], ["M9", 95.96, 104.16], ["M9", 106.76, 104.16], ["M9", 117.56, 104.16], ["M9", 128.36, 104.16], ["M9", 139.16, 104.16], ["M9", 149.96, 104.16], ["M9", 160.76, 104.16], ["M9", 171.56, 104.16], ["M9", 182.36, 104.16],
+  ["M9", 9.56, 128.16], ["M9", 20.36, 128.16], ["M9", 31.16, 128.16], ["M9", 41.96, 128.16], ["M9", 52.76, 128.16], ["M9", 63.56, 128.16], ["M9", 74.36, 128.16], ["M9", 85.16, 128.16], ["M9", 95.96, 128.16], ["M9", 106.76, 128.16], ["M9", 117.56, 128.16], ["M9", 128.36, 128.16], ["M9", 139.16, 128.16], ["M9", 149.96, 128.16], ["M9", 160.76, 128.16], ["M9", 171.56, 128.16], ["M9", 182.36, 128.16],
+]
+sources.VSS = [
+  ["M9", 4.16, 20.16], ["M9", 14.96, 20.16], ["M9", 25.76, 20.16], ["M9", 36.56, 20.16], ["M9", 47.36, 20.16], ["M9", 58.16, 20.16], ["M9", 68.96, 20.16], ["M9", 79.76, 20.16], ["M9", 90.56, 20.16], ["M9", 101.36, 20.16], ["M9", 112.16, 20.16], ["M9", 122.96, 20.16], ["M9", 133.76, 20.16], ["M9", 144.56, 20.16], ["M9", 155.36, 20.16], ["M9", 166.16, 20.16], ["M9", 176.96, 20.16], ["M9", 187.76, 20.16],
+  ["M9", 4.16, 44.16], ["M9", 14.96, 44.16], ["M9", 25.76, 44.16], ["M9", 36.56, 44.16], ["M9", 47.36, 44.16], ["M9", 58.16, 44.16], ["M9", 68.96, 44.16], ["M9", 79.76, 44.16], ["M9", 90.56, 44.16], ["M9", 101.36, 44.16], ["M9", 112.16, 44.16], ["M9", 122.96, 44.16], ["M9", 133.76, 44.16], ["M9", 144.56, 44.16], ["M9", 155.36, 44.16], ["M9", 166.16, 44.16], ["M9", 176.96, 44.16], ["M9", 187.76, 44.16],
+  ["M9", 4.16, 68.16], ["M9", 14.96, 68.16], ["M9", 25.76, 68.16], ["M9", 36.56, 68.16], ["M9", 47.36, 68.16], ["M9", 58.16, 68.16], ["M9", 68.96, 68.16], ["M9", 79.76, 68.16], ["M9", 90.56, 68.16], ["M9", 101.36, 68.16], ["M9", 112.16, 68.16], ["M9", 122.96, 68.16], ["M9", 133.76, 68.16], ["M9", 144.56, 68.16], ["M9", 155.36, 68.16], ["M9", 166.16, 68.16], ["M9", 176.96, 68.16], ["M9", 187.76, 68.16],
+  ["M9", 4.16, 92.16], ["M9", 14.96, 92.16], ["M9", 25.76, 92.16], ["M9", 36.56, 92.16], ["M9", 47.36, 92.16], ["M9", 58.16, 92.16], ["M9", 68.96, 92.16], ["M9", 79.76, 92.16], ["M9", 90.56, 92.16], ["M9", 101.36, 92.16], ["M9", 112.16, 92.16], ["M9", 122.96, 92.16], ["M9", 133.76, 92.16], ["M9", 144.56, 92.16], ["M9", 155.36, 92.16], ["M9", 166.16, 92.16], ["M9", 176.96, 92.16], ["M9", 187.76, 92.16],
+  ["M9", 4.16, 116.16], ["M9", 14.96, 116.16], ["M9", 25.76, 116.16], ["M9", 36.56, 116.16], ["M9", 47.36, 116.16], ["M9", 58.16, 116.16], ["M9", 68.96, 116.16], ["M9", 79.76, 116.16], ["M9", 90.56, 116.16], ["M9", 101.36, 116.16], ["M9", 112.16, 116.16], ["M9", 122.96, 116.16], ["M9", 133.76, 116.16], ["M9", 144.56, 116.16], ["M9", 155.36, 116.16], ["M9", 166.16, 116.16], ["M9", 176.96, 116.16], ["M9", 187.76, 116.16],
+  ["M9", 4.16, 140.16], ["M9", 14.96, 140.16], ["M9", 25.76, 140.16], ["M9", 36.56, 140.16], ["M9", 47.36, 140.16], ["M9", 58.16, 140.16], ["M9", 68.96, 140.16], ["M9", 79.76, 140.16], ["M9", 90.56, 140.16], ["M9", 101.36, 140.16], ["M9", 112.16, 140.16], ["M9", 122.96, 140.16], ["M9", 133.76, 140.16], ["M9", 144.56, 140.16], ["M9", 155.36, 140.16], ["M9", 166.16, 140.16], ["M9", 176.96, 140.16], ["M9", 187.76, 140.16],
+]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
