@@ -19,10 +19,12 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_wire_rc -clock -layer M5
 
 # CLOCK GATES
-# Each gate stands at the centre of what it drives, so that the tree below it,
-# which stops with the gate, holds as much of the clock wire as it can. Gates
-# that drive other gates, the execute cluster's root gate first of all, move
-# after them.
+# Each gate that drives registers stands at the centre of what it drives, so
+# that the tree below it, which stops with the gate, holds as much of the clock
+# wire as it can. A gate that drives other gates, the execute cluster's root
+# gate, stays where placement put it, beside its enable driver: it is clocked
+# near the root while its enable comes from registers at the leaves, so its
+# enable wire is the one to keep short.
 set block [ord::get_db_block]
 set gates {}
 foreach inst [$block getInsts] {
@@ -38,9 +40,8 @@ proc drives_gate {gate} {
   }
   return 0
 }
-set ordered [concat [lmap gate $gates {expr {[drives_gate $gate] ? [continue] : $gate}}] \
-  [lmap gate $gates {expr {[drives_gate $gate] ? $gate : [continue]}}]]
-foreach gate $ordered {
+set leaf_gates [lmap gate $gates {expr {[drives_gate $gate] ? [continue] : $gate}}]
+foreach gate $leaf_gates {
   set x 0.0
   set y 0.0
   set sinks 0
@@ -59,6 +60,7 @@ foreach gate $ordered {
     $gate setLocation [expr {round($x / $sinks)}] [expr {round($y / $sinks)}]
   }
 }
+
 # GATE SIZES
 # The clock gate wrapper holds ICGx1, which would drive up to 350 sinks. Each
 # gate is sized for its load, in the flavour of the clock buffers; this cut the
@@ -70,7 +72,7 @@ foreach gate $gates {
   $gate swapMaster [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_L]
 }
 detailed_placement
-puts "cts: [llength $gates] clock gates moved to their sinks, [llength $ordered] in order"
+puts "cts: [llength $leaf_gates] of [llength $gates] clock gates moved to their sinks"
 
 # SRAM CLOCKS
 # Each SRAM has a clock gate of its own, and the tree builder balances a gate
@@ -96,11 +98,23 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Both corners are loaded: setup at the slow one, hold at both. The hold
-# margin is what a block loses in flat timing at the top.
+# Both corners are loaded: setup at the slow corner, hold at both. The setup
+# margin is what routing and extraction took from the global-route figures;
+# the hold margin is what a block loses in flat timing at the top.
+proc timing_summary {step} {
+  foreach corner {slow fast} {
+    puts [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $step $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  puts "$step: [clock format [clock seconds] -format %T]"
+}
+timing_summary "after the tree"
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 5 -skip_last_gasp
-repair_timing -hold -hold_margin 6 -max_buffer_percent 15
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10 -max_iterations 400 -skip_last_gasp
+timing_summary "after setup repair"
+repair_timing -hold -setup_margin 20 -hold_margin 6 -max_buffer_percent 15
+timing_summary "after hold repair"
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -108,6 +122,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies
+timing_summary "after detailed placement"
 
 write_db $::env(OUTPUT_DB)
 

@@ -11,6 +11,13 @@
 set macro_halo 2.16
 set channel_width 21.6
 
+# The data macros of a way stand 15.12 um apart. Abutted, the upper macro's
+# lowest pin (rd_out[0], 0.048 um above its edge) lies closer to the lower
+# macro's M4 obstruction than the 0.072 um that M4 wants beside a wide shape. A
+# gap under 14 um would hold no tapped rows, so the gap is the next 2.16 um
+# step above 14 um and holds rows across the whole array.
+set data_gap 15.12
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
@@ -43,10 +50,12 @@ set tag_width [ord::dbu_to_microns [[[$block findInst [lindex $tag_macros 0]] ge
 set tag_height [ord::dbu_to_microns [[[$block findInst [lindex $tag_macros 0]] getMaster] getHeight]]
 
 # COLUMNS
-set column_height [expr {$tag_height + 2 * $data_height}]
+set column_height [expr {$tag_height + 2 * $data_height + $data_gap}]
 set column_bottom [expr {$core_bottom + 2.16 * floor(($core_top - $core_bottom - $column_height) / 2 / 2.16)}]
-if {$column_bottom - $core_bottom < 14 + $macro_halo} {
-  error "the core is too low for the macro columns: [expr {$column_bottom - $core_bottom}] um below them"
+set column_top [expr {$column_bottom + $column_height}]
+if {$column_bottom - $core_bottom < 14 + $macro_halo || $core_top - $column_top < 14 + $macro_halo} {
+  error [format "the core is too low for the macro columns: %.2f um below and %.2f um above them" \
+    [expr {$column_bottom - $core_bottom}] [expr {$core_top - $column_top}]]
 }
 
 set way3_left [expr {$core_right - $data_width}]
@@ -73,7 +82,7 @@ foreach way {0 1 2 3} {
   foreach half {0 1} {
     place_macro -macro_name [lindex $data_macros [expr {2 * $way + $half}]] -location [list $left $y] \
       -orientation $orientation -exact
-    set y [expr {$y + $data_height}]
+    set y [expr {$y + $data_height + $data_gap}]
   }
 }
 

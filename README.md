@@ -68,7 +68,7 @@ Python 3, with ASAP7 and the OpenROAD-flow-scripts platform files under
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the flow through placement, the early sign-off run on the placed database and the floorplan check (about 40 minutes) |
+| `make -j 2 ci NUM_CORES=8` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through placement, then the floorplan check and the early sign-off run on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and stitching into `build/iex/` |
 | `make gds` | the flow on to the clock tree, routing, finish and GDS |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
