@@ -1266,6 +1266,60 @@ document against the cases they cover. Scan is checked by a shift simulation
 through every chain, and the reset state by a short four-state Icarus run in
 which no control output is unknown after reset.
 
+Surviving mutants
+-----------------
+
+The sign-off mutant draw at its default seed leaves five survivors, with the
+bars met (27 of 30 and 18 of 20). We list them here because no run of the
+bench kills them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no run catches it
+   * - 14, ``iex_config_regs``: the error counter's saturation at 0xFFFF
+       removed
+     - A real difference, seen only after 65,535 counted parity errors. Each
+       needs its own arming write to CTRL over AHB, and the fastest loop we
+       built takes 28.2 clk an error (2,000 errors in 56,321 cycles), about
+       1.85 million cycles in all. The mutant check allows 12 CPU seconds a
+       run, so the case is left to a long run outside it, which has not been
+       written.
+   * - 23, ``iex_data_sram``: the reset term of one data macro's gate enable
+       removed
+     - No effect at the ports. The macro then misses clock edges only in
+       reset, with its chip enable low, so its contents stay. Its read data
+       is used only after a lookup, whose strobe is reset to 0, and the
+       64-entry tag walk runs before any memory operation.
+   * - 29, ``iex_pkg``: bit 3 of the bundle-age difference in ``load_killed``
+       stuck at 0
+     - No effect at the ports. The scoreboard bit of a load 1 to 7 bundles
+       older than a cancel is cleared early, but every cancel needs the hold
+       low in the cycle before, so that load is in LA in the cancel's cycle
+       (cleared anyway) or its miss or wait job holds issue until the cycle
+       in which its data is ready.
+   * - 95, ``iex_lsu``: ``!tracker_match`` stuck at 1 in the LA write from DC
+     - No effect at the ports. A hit load on a tracked doubleword also writes
+       the cache's older data, but its wait job holds issue and writes the
+       right value before any reader can issue, and the write-after-write
+       rule keeps other writers of that register out.
+   * - 97, ``iex_utlb``: bit 0 of the replace pointer's reset value inverted
+     - No effect at the ports. The pointer only selects the entry to
+       install, and the outputs are an OR over matching entries, so the
+       mutant's state is the design's rotated by one entry in every cycle.
+
+For 23, 29, 95 and 97, 187 random and directed runs on each mutant's netlist
+passed (seeds 1 to 40 under four settings, redirect answered in the next
+cycle, 40% mispredicts, drains of 10 to 40 cycles, two pages), and monitors
+on the unmodified RTL saw 2,312 cycles in which mutant 29's early clear would
+apply and 2,145 loads that take mutant 95's early write, with no issue, read
+or second write in the window. These runs are not part of the bench. The
+bench's redirect answer always comes four cycles after ``rdr_valid``,
+although the interface allows the next cycle, so that case has only the runs
+above.
+
 References
 ==========
 
