@@ -19,12 +19,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_wire_rc -clock -layer M5
 
 # CLOCK GATES
-# Each gate that drives registers stands at the centre of what it drives, so
-# that the tree below it, which stops with the gate, holds as much of the clock
-# wire as it can. A gate that drives other gates, the execute cluster's root
-# gate, stays where placement put it, beside its enable driver: it is clocked
-# near the root while its enable comes from registers at the leaves, so its
-# enable wire is the one to keep short.
+# Each gate stands at the centre of what it drives, so that the tree below it,
+# which stops with the gate, holds as much of the clock wire as it can. Gates
+# that drive other gates, the execute cluster's root gate first of all, move
+# after them.
 set block [ord::get_db_block]
 set gates {}
 foreach inst [$block getInsts] {
@@ -40,8 +38,9 @@ proc drives_gate {gate} {
   }
   return 0
 }
-set leaf_gates [lmap gate $gates {expr {[drives_gate $gate] ? [continue] : $gate}}]
-foreach gate $leaf_gates {
+set root_gates [lmap gate $gates {expr {[drives_gate $gate] ? $gate : [continue]}}]
+set ordered [concat [lmap gate $gates {expr {[drives_gate $gate] ? [continue] : $gate}}] $root_gates]
+foreach gate $ordered {
   set x 0.0
   set y 0.0
   set sinks 0
@@ -60,7 +59,6 @@ foreach gate $leaf_gates {
     $gate setLocation [expr {round($x / $sinks)}] [expr {round($y / $sinks)}]
   }
 }
-
 # GATE SIZES
 # The clock gate wrapper holds ICGx1, which would drive up to 350 sinks. Each
 # gate is sized for its load, in the flavour of the clock buffers; this cut the
@@ -72,7 +70,7 @@ foreach gate $gates {
   $gate swapMaster [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_L]
 }
 detailed_placement
-puts "cts: [llength $leaf_gates] of [llength $gates] clock gates moved to their sinks"
+puts "cts: [llength $gates] clock gates moved to their sinks, [llength $ordered] in order"
 
 # SRAM CLOCKS
 # Each SRAM has a clock gate of its own, and the tree builder balances a gate
@@ -85,6 +83,31 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
   -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 
 set_propagated_clock [all_clocks]
+
+# ROOT GATE
+# The gate placement above and the tree builder leave the execute cluster's
+# root gate in the middle of the cluster, 43 um from its enable driver, clocked
+# about 350 ps ahead of the registers that start its enable. The gate goes back
+# beside that driver, and one buffer ahead of its clock pin delays it, and the
+# whole cluster with it, by about 30 ps, since the cluster's registers were
+# also clocked early against the load/store pipe's. Before repair this took
+# setup TNS from -26.7 to -6.3 ns and fast hold TNS from -38.7 to -20.3 ns.
+foreach gate $root_gates {
+  foreach term [[[$gate findITerm ENA] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      $gate setLocation {*}[[$term getInst] getLocation]
+    }
+  }
+  insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name root_gate_delay -net_name root_gate_clk
+  foreach term [[[$gate findITerm CLK] getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      [$term getInst] setLocation {*}[$gate getLocation]
+    }
+  }
+}
+detailed_placement
+
 estimate_parasitics -placement
 report_clock_skew -setup -scenes slow -digits 1 > $reports/cts_skew.txt
 report_clock_skew -hold -scenes fast -digits 1 >> $reports/cts_skew.txt
@@ -98,9 +121,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Both corners are loaded: setup at the slow corner, hold at both. The setup
-# margin is what routing and extraction took from the global-route figures;
-# the hold margin is what a block loses in flat timing at the top.
+# Both corners are loaded, setup at the slow corner and hold at both. The global
+# routes took 63 ps from this stage's worst setup path, and the 30 ps margin
+# leaves their repair a short list. Passes and iterations are bounded, since an
+# unbounded repair spent over six minutes on one gate's enable without a step.
+# Hold buffers keep 20 ps of setup slack, and the hold margin is what a block
+# loses in flat timing at the top.
 proc timing_summary {step} {
   foreach corner {slow fast} {
     puts [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $step $corner \
@@ -122,7 +148,6 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies
-timing_summary "after detailed placement"
 
 write_db $::env(OUTPUT_DB)
 

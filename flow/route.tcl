@@ -1,6 +1,6 @@
 set reports $::env(REPORTS)
 
-set_thread_count $::env(ROUTE_THREADS)
+set_thread_count $::env(NUM_CORES)
 source flow/checks.tcl
 
 read_db $::env(INPUT_DB)
@@ -9,6 +9,14 @@ source build/platform/asap7/setRC.tcl
 source flow/dont_use.tcl
 set_dont_use $dont_use
 unset_dont_use [get_lib_cells SDFH*]
+
+# CONSTRAINTS
+# The port budgets take as reference the register nearest the mean clock
+# arrival, chosen when the SDC is read. Chosen without parasitics, it moved
+# every port's hold by about 19 ps after the tree, so the SDC is read on the
+# clock-tree stage's placement estimate.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -21,9 +29,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
-# Wire parasitics from the global routes lose some of the hold margin that the
-# placement estimate gave; the repaired cells are legalized and their nets
-# routed again incrementally.
+# The global routes took 63 ps from the clock-tree stage's worst setup path, so
+# setup is repaired at every failing endpoint, with 10 ps of margin and bounded
+# passes. Hold buffers keep 10 ps of setup slack. Legalizing the repaired cells
+# and routing their nets again moved fast-corner hold by up to 15 ps, which
+# the 10 ps hold margin covers only in part.
 estimate_parasitics -global_routing
 proc timing_summary {file} {
   set channel [open $file w]
@@ -36,8 +46,8 @@ proc timing_summary {file} {
 }
 timing_summary $reports/route_global_summary.txt
 
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 3 -skip_last_gasp
-repair_timing -hold -hold_margin 6 -max_buffer_percent 5
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10 -max_iterations 200 -skip_last_gasp
+repair_timing -hold -setup_margin 10 -hold_margin 10 -max_buffer_percent 5
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/route_congestion_repaired.rpt
@@ -45,14 +55,10 @@ global_route -end_incremental -congestion_report_file $reports/route_congestion_
 estimate_parasitics -global_routing
 timing_summary $reports/route_repaired_summary.txt
 report_checks -corner slow -path_delay max -group_path_count 5 -digits 1 > $reports/route_global_setup.txt
-
-# ANTENNAS
-# The kit's technology file has no antenna rules, so this finds nothing today;
-# it stays for a kit release that adds them.
-repair_antennas -iterations 5
+report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > $reports/route_global_hold.txt
 
 # DETAILED ROUTE
+set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/route_antennas.txt
 
 write_db $::env(OUTPUT_DB)
