@@ -8,9 +8,6 @@ source flow/scan_netlist.tcl
 read_db $::env(INPUT_DB)
 source flow/corners.tcl
 source build/platform/asap7/setRC.tcl
-set ::clock_tree_built 1
-read_flow_constraints $::env(SDC)
-set_propagated_clock [all_clocks]
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to
@@ -50,6 +47,13 @@ write_spef $build/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
+
+# CONSTRAINTS
+# The port budgets count from the register nearest the mean clock arrival,
+# chosen when the SDC is read, so it is read on the extracted parasitics.
+set ::clock_tree_built 1
+read_flow_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # REPORTS
 report_checks -corner slow -path_delay max -group_path_count 10 -fields {fanout cap slew} \
