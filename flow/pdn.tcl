@@ -11,16 +11,43 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# STRAP OFFSET
+# The middles of the four tag macros lie within 0.25 um of one phase of the
+# 2.9 um strap pitch. The straps are offset so that each middle falls in the
+# 0.5 um between a VSS and a VDD strap, nearest to the stacks of both nets
+# (see MACRO GRIDS).
+set block [ord::get_db_block]
+set core_left [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set pitch 2.9
+set phases {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x28"} {
+    set box [$inst getBBox]
+    set middle [expr {[ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] - $core_left}]
+    set phase [expr {fmod($middle, $pitch)}]
+    if {[llength $phases]} {
+      set phase [expr {$phase - $pitch * round(($phase - [lindex $phases 0]) / $pitch)}]
+    }
+    lappend phases $phase
+  }
+}
+set gap_middle [expr {[tcl::mathop::+ {*}$phases] / [llength $phases]}]
+set offset [expr {fmod($gap_middle - $pitch / 4 + $pitch, $pitch)}]
+if {$offset < 0.5} {
+  set offset [expr {$offset + $pitch}]
+}
+puts [format "pdn: M9 straps from %.3f um, tag middles at phases %s" $offset [lmap phase $phases {format %.3f $phase}]]
+
 # CORE GRID
-# M1 and M2 follow the cell rails, and M9 straps reach them by via stacks. The
-# M9 pitch is below the tag macro's 14.6 um width, so every macro has straps of
-# both nets above it. M8 runs parallel to the rails, so an M8 strap over the
-# rows would cut the rails beneath it off from every stack (pdngen left 60 rail
-# bands unconnected): M8 is used over the SRAMs only.
+# M1 and M2 follow the cell rails. Vertical M9 straps of 0.95 um, VSS and VDD
+# alternating every 1.45 um, reach the rails and the SRAMs by via stacks. M8
+# runs parallel to the rails and to the SRAMs' bars, so a strap there would
+# cut off the stacks of the other net beneath it, and the SoC lands on every
+# M9 strap, so M8 is left empty.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 4.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 0.95 -spacing 0.5 -pitch $pitch -offset $offset
 
 # A single cut pitch for the stacks suits every via layer: V6 wants 0.078 um
 # and V8 0.114 um, or the default arrays break the deck's cut spacing. Two cuts
@@ -28,40 +55,81 @@ add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 4.6 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
-# MACRO GRID
-# The SRAMs' supply pins are M4 bars across their width, joined to the M9
-# straps above them. M8 straps over the SRAMs close the mesh where the most
-# current is drawn.
-define_pdn_grid -name macros -macro -cells {fakeram_256x64 fakeram7_64x28} -orient {R0 MY} \
-  -halo {2.16 2.16 2.16 2.16} -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+# MACRO GRIDS
+# The SRAMs' supply pins are M4 bars across their width, one of each net every
+# 0.768 um, and each bar gets a stack to every M9 strap of its net above it.
+# The drop analysis hangs a macro's current on the middle of its bars, from
+# where it runs along the 0.096 um bar (5 ohm/um) to the stacks. A tag macro's
+# bar carries 0.6 mA and takes cuts across the whole strap. A data macro's
+# current is spread over 56 bars a net, so two cuts a stack do, and leave
+# most of the tracks under the strap to signals on M5 and M7. With a halo,
+# pdngen left the bars next to another macro without stacks.
+define_pdn_grid -name data -macro -cells fakeram_256x64 -orient {R0 MY} -halo {0 0 0 0} -voltage_domains CORE
+add_pdn_connect -grid data -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
+
+define_pdn_grid -name tags -macro -cells fakeram7_64x28 -orient {R0 MY} -halo {0 0 0 0} -voltage_domains CORE
+add_pdn_connect -grid tags -layers {M4 M9} -cut_pitch 0.114
 
 pdngen
+
+# A stack on every bar would leave signals on M6 only a third of the tracks
+# across a data macro, and the memory unit's pins cross way 3 on M6. Only the
+# stacks on every other bar of each net are kept there, which leaves two
+# thirds. pdngen has no setting for this, so the shapes of the other stacks
+# are removed.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set macro [$inst getBBox]
+  foreach net {VDD VSS} {
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] x y
+        } elseif {[[$shape getTechLayer] getName] ne "M9"} {
+          set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+          set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        } else {
+          continue
+        }
+        if {$x < [$macro xMin] || $x > [$macro xMax] || $y < [$macro yMin] || $y > [$macro yMax]} continue
+
+        # Bars of both nets every 0.384 um, VSS first at 0.048 um
+        set bar [expr {round(([ord::dbu_to_microns [expr {$y - [$macro yMin]}]] - 0.048) / 0.384)}]
+        if {$bar % 4 >= 2} {
+          odb::dbSBox_destroy $shape
+        }
+      }
+    }
+  }
+}
 
 # FEED POINTS
 # The SoC's straps above M9 land on the block's M9 straps of their own net:
 # VDD rows every 24 um from 6 um, VSS rows every 24 um from 18 um, on every
 # strap of the net, counted from the core's lower-left corner. The list is the
 # sign-off configuration's power sources for this core.
-set block [ord::get_db_block]
 set core [$block getCoreArea]
-set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
-set core_width [ord::dbu_to_microns [$core dx]]
-set core_height [ord::dbu_to_microns [$core dy]]
+set core_top [ord::dbu_to_microns [$core yMax]]
 set channel [open $::env(REPORTS)/power_sources.toml w]
 puts $channel {[power]}
-foreach {net strap_start row_start} {VDD 7.4 6.0 VSS 2.0 18.0} {
+foreach {net row_start} {VDD 6.0 VSS 18.0} {
+  set straps {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
   set points {}
-  for {set y $row_start} {$y <= $core_height} {set y [expr {$y + 24.0}]} {
-    for {set x $strap_start} {$x <= $core_width} {set x [expr {$x + 10.8}]} {
-      lappend points [format {["M9", %.2f, %.2f]} [expr {$core_left + $x}] [expr {$core_bottom + $y}]]
+  foreach x [lsort -real -unique $straps] {
+    for {set y [expr {$core_bottom + $row_start}]} {$y < $core_top} {set y [expr {$y + 24.0}]} {
+      lappend points [format {["M9", %.3f, %.2f]} $x $y]
     }
   }
   puts $channel "sources.$net = \[[join $points {, }]\]"
-  puts "pdn: [llength $points] $net feed points"
+  puts "pdn: [llength $points] $net feed points on [llength [lsort -unique $straps]] straps"
 }
 close $channel
 
