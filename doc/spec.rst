@@ -807,9 +807,11 @@ cells and macros fill 50% of it at the start. Height and width are rounded to a
 2.16 um step (8 rows, 40 sites and 45 M4 tracks), so that rows, M4 tracks and
 macro pins share one grid. The rounding keeps the area and puts the ratio within
 about 2% of 1.3. The cell area is the synthesized area without ABC's buffers,
-from the first synthesis at ``QUEUE_DEPTH`` 6 (run r03), and every size below
-follows from the table's first two rows. The floorplan script derives the same
-figures from the netlist at each run.
+from the synthesis of the frozen RTL (commit fac1136, runs r07 and r08), and
+every size below follows from the table's first two rows. The floorplan script
+derives the same figures from the netlist at each run. The first synthesis at
+``QUEUE_DEPTH`` 6 (run r03) gave 7,089 um\ :sup:`2` and a core 2.16 um
+narrower.
 
 .. list-table:: Main sizes
    :header-rows: 1
@@ -819,8 +821,8 @@ figures from the netlist at each run.
      - Value
      - Rule
    * - Standard-cell area *C*
-     - 7,089 um\ :sup:`2`
-     - First synthesis, without ABC's buffers
+     - 7,202 um\ :sup:`2`
+     - Synthesis of the frozen RTL, without ABC's buffers
    * - Macro area *M*
      - 5,969 um\ :sup:`2`
      - 8 x 16.72 x 42.0 plus 4 x 14.63 x 6.0
@@ -828,23 +830,27 @@ figures from the netlist at each run.
      - 142.56 um (528 rows)
      - sqrt(2 (*C* + *M*) / 1.3), rounded to 2.16 um
    * - Core width
-     - 183.60 um
+     - 185.76 um
      - 2 (*C* + *M*) / height, rounded to 2.16 um
    * - Core area
-     - 26,174 um\ :sup:`2`
+     - 26,482 um\ :sup:`2`
      - Width x height
    * - Die
-     - 187.92 x 146.88 um
+     - 190.08 x 146.88 um
      - Core with 2.16 um on each side
    * - Macro share of the core
-     - 22.8%
+     - 22.5%
      - *M* / core area
    * - Cell share of the core
-     - 27.1%
+     - 27.2%
      - *C* / core area
    * - Cell density outside the macros
-     - 35%
+     - 35.1%
      - *C* / (core area - *M*)
+
+The height is sqrt(2 x 13,171 / 1.3) = 142.35 um, rounded to 142.56 um, and the
+width 26,342 / 142.56 = 184.78 um, rounded to 185.76 um, so the ratio is 1.303
+and the starting utilization 49.7%.
 
 The low starting density leaves room for scan, which adds 11 to 13% of cell
 area, and for buffering and the clock tree.
@@ -901,12 +907,12 @@ Macros
 
 All macro pins are on the left edge on M4. The twelve macros form one array
 against the east core edge, centred in height, in four columns, one per way. A
-column holds the way's tag macro at its south end, then the low and high data
-macros, abutted (90 um tall). Columns face each other in pairs across a 21.6 um
+column holds the way's tag macro at its south end, then the low data macro and,
+15.12 um above it, the high data macro (105.12 um tall). Columns face each other in pairs across a 21.6 um
 channel that holds the tag compare, the way select and the write-data muxes of
 its two ways, so every pin edge faces a logic channel.
 
-.. list-table:: Macro array at the estimated size (core coordinates)
+.. list-table:: Macro array of the frozen RTL (core coordinates)
    :header-rows: 1
    :widths: 30 18 17 35
 
@@ -915,39 +921,43 @@ its two ways, so every pin edge faces a logic channel.
      - Orientation
      - Note
    * - Way 0 column
-     - 64.88
+     - 75.68
      - MY
      - Pins east into channel 1
    * - Channel 1
-     - 81.60
+     - 92.40
      -
      - Ways 0 and 1
    * - Way 1 column
-     - 103.20
+     - 114.00
      - R0
      - Pins west into channel 1
    * - Way 2 column
-     - 119.92
+     - 130.72
      - MY
      - Back to back with way 1, pins east
    * - Channel 2
-     - 136.64
+     - 147.44
      -
      - Ways 2 and 3, memory-unit port registers
    * - Way 3 column
-     - 158.24
+     - 169.04
      - R0
      - Pins west, flush with the east core edge
 
-The array's south edge lies at y = 19.44 um, the centred position floored to
-the 2.16 um step, so the strips north and south of it are 22.3 and 19.4 um. The
-array spans 110.1 um of the width and leaves 64.9 um west of it. Placement rules
+The array's south edge lies at y = 17.28 um, the centred position floored to
+the 2.16 um step, so the strips south and north of it are 17.28 and 20.16 um.
+The array spans 110.08 um of the width and leaves 75.68 um west of it. Placement rules
 for the flow script:
 
 - A macro is flush with a core edge or another macro, or has at least 14 um of
   rows beside it, so that every row segment holds a tap.
 - Macros lie on the 2.16 um grid and keep a 2.16 um halo where they face rows.
-- The two data macros of a way are adjacent, and the way's tag macro abuts them.
+- The two data macros of a way are 15.12 um apart, with rows between them, and
+  the way's tag macro abuts the lower one. Abutted, the upper macro's
+  ``rd_out[0]`` pin lies 0.048 um from its edge, against 0.072 um of M4 spacing
+  to the lower macro's obstruction (four router faults in r04). 15.12 um is the
+  first 2.16 um step above the 14 um rule.
 - A tag macro is aligned with its column's back edge, so that its 2.09 um step
   opens onto the channel and no closed sliver forms.
 - Only R0 and MY are used. A flip in y would take the M4 pins off their tracks.
@@ -955,8 +965,8 @@ for the flow script:
   the 368 macro inputs that it serves, and pin access for both facing edges.
 
 If the first synthesis changes the core, the array stays against the east edge
-and centred in height. Both strips keep at least 14 um of rows beyond the
-2.16 um halo, which holds for any core at least 124.6 um high.
+and centred in height. The strips must hold rows beyond the halo, which holds
+for any core at least 139.6 um high, and the floorplan script stops otherwise.
 
 Logic regions
 -------------
@@ -977,17 +987,19 @@ Routing layers
 --------------
 
 Signals route on M2 to M7 over the cells' M1 pins, and over the macros on M5 to
-M7. M8 and M9 carry only the power grid.
+M7. M9 carries the power grid and M8 is left empty.
 
 Power grid
 ----------
 
-The standard-cell rails run on M1 and M2 along the rows. Vertical straps of
-0.8 um run on M9 across the whole core, and M8 straps run over the macro array
-only. M8 is parallel to the rails, so an M8 strap over the rows would cut the
-rails beneath it off from every via stack.
+The standard-cell rails run on M1 and M2 along the rows. Vertical M9 straps of
+0.95 um, VSS and VDD alternating every 1.45 um, run across the whole core, so
+each net has a strap every 2.9 um and about a third of the layer, the most that
+M9's 0.5 um spacing allows at this width. M8 runs parallel to the rails and to
+the SRAMs' M4 supply bars, so a strap there would cut off the other net's
+stacks beneath it. The SoC lands on every M9 strap, so M8 stays empty.
 
-.. list-table:: Straps (core coordinates)
+.. list-table:: Straps (core coordinates, frozen RTL)
    :header-rows: 1
    :widths: 12 12 26 25 25
 
@@ -997,21 +1009,41 @@ rails beneath it off from every via stack.
      - VSS centres
      - VDD centres
    * - M9
-     - 0.8 um
+     - 0.95 um
      - Whole core
-     - x = 2.0 + 10.8 *k*
-     - x = 7.4 + 10.8 *k*
-   * - M8
-     - 1.6 um
-     - Macro array
-     - One of each net every 5.4 um
-     - Same
+     - x = 0.945 + 2.9 *k*
+     - x = 2.395 + 2.9 *k*
 
-Via stacks join each M9 strap to the M2 rails of its net at every crossing,
-with at most two cuts across, so that the stacks keep off most of the vertical
-tracks under the strap. Over the array, via stacks join the M9 straps to the
-macros' M4 supply bars and to the M8 straps. Every via array uses a cut pitch
-of 0.114 um, which meets the kit's cut spacing on every via layer up to V8.
+Via stacks with two cuts across join each M9 strap to the M2 rails of its net
+at every crossing. Every via array uses a cut pitch of 0.114 um, which meets
+the kit's cut spacing on every via layer up to V8.
+
+The SRAMs set the grid. Their supply pins are M4 bars across the macro's width,
+one of each net every 0.768 um, and the drop analysis hangs a macro's current on
+the middle of each bar that has a stack. From there it runs along the 0.096 um
+bar (about 5 ohm/um) to the nearest stack. With every macro clocked each cycle
+and the added 3.0 or 0.8 mW, a data macro draws about 8.2 mA and a tag macro
+5.1 mA at 0.63 V. A tag macro has eight bars a net, so each carries 0.64 mA,
+and 1 um of bar costs 3.2 mV. We therefore:
+
+- offset the straps so that the middle of every tag macro falls in the 0.5 um
+  between a VSS and a VDD strap (the four middles lie within 0.25 um of one
+  phase of the 2.9 um pitch; the flow computes the offset, 0.945 um at this
+  size), which puts a stack of either net within 0.4 um of the middle,
+- put a stack with cuts across the whole strap on every tag bar under a strap
+  of its net (8 cuts, 5.8 ohm from M4 to M9),
+- put two-cut stacks (23 ohm) on every other bar of each net over the data
+  macros, about 150 a net a macro. A stack on every bar would leave M6 a third
+  of its tracks across a data macro, where the memory unit's pins cross way 3.
+
+The flow's drop analysis of the placed database of commit ca72b3b (run r08,
+Slow Liberty at 0.63 V, inputs at 20% activity, 69.7 mW) gives 7.62 mV
+(1.21%) on VDD at the tag macros of ways 1 and 3, and 5.94 mV (0.94%) on VSS
+at the tag macros of ways 0 and 2. The data macros read 4.0 and 4.2 mV and the
+worst cell 4.0 and 5.5 mV. An earlier grid, with 0.8 um M9 straps every
+10.8 um and M8 over the macros, left 49 stacks for all twelve macros, and
+sign-off read 17.9% on VDD on it. The sign-off figure of the present grid is
+in the run table.
 
 Feed points
 -----------
@@ -1031,24 +1063,22 @@ origin (2.16, 2.16) for the sign-off configuration.
      - Source points on M9
    * - VDD
      - y = 6 + 24 *j*
-     - (7.4 + 10.8 *k*, 6 + 24 *j*)
+     - (2.395 + 2.9 *k*, 6 + 24 *j*)
    * - VSS
      - y = 18 + 24 *j*
-     - (2.0 + 10.8 *k*, 18 + 24 *j*)
+     - (0.945 + 2.9 *k*, 18 + 24 *j*)
 
-Every point inside the core is used. At the estimated size this gives 96 VDD
-points (16 straps on 6 rows) and 80 VSS points (16 straps on 5 rows).
+Every point inside the core is used. At the frozen size this gives 384 points
+a net (64 straps on 6 rows). The flow writes them from the straps in the
+database, and the sign-off configuration lists them.
 
 The static drop is at most 2% per rail. This is the block's share, and the SoC's
 grid above M9 has its own. The sign-off analysis adds 3.0 mW for each
 ``fakeram_256x64`` and 0.8 mW for each ``fakeram7_64x28`` on top of the power
 that the macros' Liberty gives (about 2.4 mW each when clocked every cycle), so
-it is conservative. For planning we assume 70 mW at full load (27.2 mW of macro
-additions, about 16 mW of macro Liberty power and about 25 mW of cells), or
-100 mA per rail at 0.7 V. A resistive model of the straps, the rails and these
-points gave 3.0 mV on VDD and 7.9 mV on VSS, and the rail ends and via stacks
-add about 1.5 mV, so we estimate 1.3% on the worse rail. No power or drop
-analysis of the layout has been run yet.
+it is conservative. For planning we assumed 70 mW at full load (27.2 mW of
+macro additions, about 16 mW of macro Liberty power and about 25 mW of cells),
+or 100 mA per rail at 0.7 V. The drop figures are in Power grid above.
 
 Timing
 ======
@@ -1207,7 +1237,7 @@ Targets
 
    * - Target
      - Limit
-     - Planned, or first result
+     - Plan
      - Measured by
    * - Core clock
      - 850 MHz (1,176 ps)
@@ -1215,35 +1245,35 @@ Targets
      - Sign-off timing
    * - Sustained throughput
      - At least 2.4 operations a cycle
-     - 2.51 on the RTL (seed 1)
+     - 2.51 (seed 1)
      - ``test=workload`` (``FIGURE ipc``)
    * - Load-to-use
      - At most 5 cycles
-     - 4 cycles, also on the RTL
+     - 4 cycles
      - ``test=load_to_use`` (``FIGURE load_to_use_cycles``)
    * - Idle standard-cell power
      - At most 15% of full load
-     - Not yet estimated
+     - Root and unit clock gates closed when idle
      - Power of the idle phases against the workload
    * - SLVT share
      - At most 25% of cells
-     - Not yet known
+     - No SLVT cells
      - Project script on the final netlist
    * - Static IR drop
      - 2% per rail
-     - 1.3% (estimate)
+     - 1.2% (flow analysis, run r08)
      - Sign-off power grid and drop
    * - Utilization at start
      - 50%
-     - 50%
+     - 49.7%
      - Floorplan check
    * - Aspect ratio
      - 1.3:1
-     - 1.33:1 after rounding to 2.16 um
+     - 1.303:1 after rounding to 2.16 um
      - Floorplan check
 
-The results so far come from bench runs on the RTL. No synthesis, layout,
-power or sign-off figure has been recorded yet.
+The measured figures, each with the run that gave it, are in the README and
+the run table.
 
 The sustained mix is a stream scheduled as a compiler for this core emits it:
 about 50% single-cycle integer operations, 12% branches (one in twenty
