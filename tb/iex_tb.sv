@@ -1447,14 +1447,14 @@ module iex_tb;
       ahb_request_idle = 1'b0;
       ahb_requests++;
       repeat (delay) @(posedge hclk);
-      hresetn <= 1'b0;
+      drive_hresetn(1'b0);
       repeat (delay > 9 ? 24 : (delay % 3 == 0 ? 1 : 3)) @(posedge hclk);
       @(negedge hclk);
       ahb_request_write = 1'b0;
       ahb_request_address = next_address;
       ahb_requests++;
       @(posedge hclk);
-      hresetn <= 1'b1;
+      drive_hresetn(1'b1);
       wait (ahb_completions == ahb_requests);
       if (ahb_result_error || ahb_result_aborted || ahb_result_data != (next_address == 8'h00 ? 32'h3 : 32'h0)) begin
         fail($sformatf("first read of %h after an AHB reset %0d cycles into a transfer to %h: error %b data %h",
@@ -1493,10 +1493,10 @@ module iex_tb;
       checking = 1'b0;
       rst_n = 1'b0;
       @(posedge hclk);
-      hresetn <= 1'b0;
+      drive_hresetn(1'b0);
       repeat (6) @(posedge hclk);
       if (order == 0) begin
-        hresetn <= 1'b1;
+        drive_hresetn(1'b1);
         repeat (6) @(posedge hclk);
         ahb_transfer(1'b0, 8'h00, 32'd0, 3'b010, 1'b0, record);
         if (!record.error) fail("AHB read answered OKAY with the core domain in reset");
@@ -1510,7 +1510,7 @@ module iex_tb;
         #(period_ns * 0.3);
         rst_n = 1'b1;
         repeat (30) @(posedge hclk);
-        hresetn <= 1'b1;
+        drive_hresetn(1'b1);
       end
       model.reset_state();
       model.pc = fetch_pc;
@@ -1522,6 +1522,14 @@ module iex_tb;
       cycles(70);
       expect_register(8'h04, 32'h0);
     end
+  endtask
+
+  // hresetn changes 0.1 ns after the hclk edge, as from a driving flop. Changed
+  // at the edge itself, a netlist with a clock tree samples the new value one
+  // edge early in a simulation without delays.
+  task automatic drive_hresetn(bit value);
+    #0.1;
+    hresetn = value;
   endtask
 
   // RUN
@@ -1563,7 +1571,7 @@ module iex_tb;
     // both resets at power-up
     repeat (8) @(posedge clk);
     @(posedge hclk);
-    hresetn <= 1'b1;
+    drive_hresetn(1'b1);
     repeat (2) @(posedge clk);
     #0.3;
     rst_n = 1'b1;
