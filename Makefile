@@ -160,7 +160,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py
 	  -rd lefs="$(STD_LEFS)" -rd gds_files="$(STD_GDS)" -rd macros="$(MACROS)" -r flow/stream_gds.py,6_final_gds)
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.odb scripts/layout_image.py
-	$(call run,klayout -zz -rd def_file=$(BUILD)/6_final.def -rd image=$@ -rd lefs="$(STD_LEFS)" \
+	$(call run,klayout -zz -rd def_file=$(BUILD)/6_final.def -rd image=$@ -rd levels=1 -rd lefs="$(STD_LEFS)" \
 	  -r scripts/layout_image.py,6_final_image)
 
 gds: $(BUILD)/6_final.gds $(BUILD)/6_final.png
