@@ -90,3 +90,13 @@ tool lines, the cause and the fix.
      - not run
      - 14,268.0 with macros (placed)
      - 64,835 (placed)
+   * - r08
+     - 4b883e2 (RTL of fac1136), clean checkout
+     - whole ``make signoff``: GDS, views, every sign-off group, own checks
+     - -13.9 (sign-off, extracted)
+     - -0.03
+     - -10.3 (FF), -38.0 removal in shift
+     - 0
+     - 4 router violations; DRC deck passes
+     - 14,781.3 with macros
+     - 69,453 without fill
