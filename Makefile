@@ -18,7 +18,7 @@ CLOCK_PERIOD_PS := $(call design,round(d["clocks"][0]["period_ns"] * 1000))
 FLOW_SDC = constraints/iex_func.sdc
 ROUTE_THREADS ?= 8
 
-.PHONY: all setup synth floorplan pdn scan place cts route final gds image signoff views ir ci ci-flow ci-function checks \
+.PHONY: all setup synth floorplan pdn scan place cts route eco final gds image signoff views ir ci ci-flow ci-function checks \
         check-floorplan check-withdrawn check-unconstrained check-unmatched check-illegal-macro \
         check-unconnected-supply check-floorplan-fails check-scan-chains-fail FORCE
 
@@ -140,13 +140,34 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 
 route: $(BUILD)/5_route.odb
 
+# ECO
+# Setup, hold, slew and capacitance are repaired on extracted parasitics. Only
+# the cells that the repair touched are legalized, and only their nets are
+# routed again. Extraction drops the router's patches from the database in
+# memory, so the parasitics come from a session of their own.
+$(STAMPS)/extract: $(BUILD)/5_route.odb FORCE
+	$(call stamp,build/platform/setup.done flow/extract.tcl flow/corners.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
+
+$(BUILD)/5_route.spef: $(STAMPS)/extract
+	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/5_route.odb OUTPUT_SPEF=$@ \
+	  openroad -exit -no_init flow/extract.tcl,5_extract)
+
+$(STAMPS)/eco: $(BUILD)/5_route.spef FORCE
+	$(call stamp,build/platform/setup.done flow/eco.tcl flow/corners.tcl flow/dont_use.tcl flow/checks.tcl $(FLOW_SDC) $(BUILD)/5_route.odb $<,$(VT_LIST) $(MACROS))
+
+$(BUILD)/5_eco.odb: $(STAMPS)/eco
+	$(call run,env SDC=$(FLOW_SDC) ROUTE_THREADS=$(ROUTE_THREADS) INPUT_DB=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef \
+	  OUTPUT_DB=$@ openroad -exit -no_init flow/eco.tcl,5_eco)
+
+eco: $(BUILD)/5_eco.odb
+
 # FINAL DATABASE
 # Fill, the final database, DEF, netlist and parasitics.
-$(STAMPS)/final: $(BUILD)/5_route.odb FORCE
+$(STAMPS)/final: $(BUILD)/5_eco.odb FORCE
 	$(call stamp,build/platform/setup.done flow/finish.tcl flow/scan_netlist.tcl flow/corners.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
-	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/5_route.odb openroad -exit -no_init flow/finish.tcl,6_final)
+	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/5_eco.odb openroad -exit -no_init flow/finish.tcl,6_final)
 
 final: $(BUILD)/6_final.odb
 
