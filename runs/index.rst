@@ -100,3 +100,23 @@ tool lines, the cause and the fix.
      - 4 router violations; DRC deck passes
      - 14,781.3 with macros
      - 69,453 without fill
+   * - r09
+     - ca72b3b, clean checkout
+     - global route repaired (detailed route running at the time of this record)
+     - +3.4 (global route)
+     - 0
+     - +4.1 (fast, global route)
+     - 0
+     - not known yet
+     - 14,383.3 with macros (placed)
+     - 65,283 (placed)
+   * - r10
+     - ECO of b02f49e on r08's routed database
+     - ECO and final stage; sign-off slack, clocks, routing, gatesim
+     - +6.5 (sign-off, extracted)
+     - 0
+     - met in func; -37.8 removal in shift
+     - 0
+     - 4 router violations
+     - not summarised
+     - not summarised
