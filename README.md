@@ -7,32 +7,49 @@ file through a crossbar with full bypass, and executes them in two integer pipes
 and a load/store pipe with a 16-entry micro-TLB and a 16 KB four-way data cache
 in twelve SRAM macros. It is one flat block, `iex`, on ASAP7 at 850 MHz.
 
-![placed layout, run r07](runs/r07_place.png)
+![routed layout, run r08](runs/r08_final.png)
 
 ## Targets and results
 
-The figures come from commit fac1136 (runs r07 and the `signoff` groups
-below) and from c2d21fc where the row names r05. Run names refer to
-`runs/index.rst`, where each run has its record. The design is not signed off:
-no routed database of this RTL exists yet and `signoff` has run only the groups
-named below.
+The design is not signed off. The figures come from run r08, the first whole
+`make signoff` from a clean checkout, at commit 4b883e2 (RTL of fac1136), where
+`signoff` gave SIGNOFF FAIL with 22 groups passed. Later commits change the
+supply grid, the macro gap, the clock-tree and routing repair and the bench's
+reset drive, and add the ECO stage. Run r09 takes commit ca72b3b to global
+routing, and run r10 is the ECO stage (b02f49e) on r08's routed database; where
+a row gives their figures it names them. No whole run of the present commit has
+been made. Run names refer to `runs/index.rst`, where each run has its record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | WNS -21.1 ps, TNS -0.17 ns after the clock tree (placement parasitics); -29.1 ps after placement with scan flops (r05 at c2d21fc: +0.2 ps) | r07 |
-| Hold | 0 ps at FF, 8 ps uncertainty | +3.1 ps at FF, +11.5 ps at SS after the clock tree | r07 |
-| Setup and hold after routing | as above | not measured on this RTL (r04, earlier RTL: -319.2 ps, hold -4.5 ps) | r04 |
-| Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload` |
-| Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use` |
-| Size | about 50,000 instances (estimate) | 55,785 cells after synthesis without ABC buffers, 64,835 instances placed; planned size corrected to about 56,000 | r07 |
-| Starting utilization, aspect | 50%, 1.3:1 | 49.9%, core 183.60 x 142.56 um | r07 |
-| Idle standard-cell power | at most 15% of full load | 3.1% in both idle windows, an estimate on the r02 placement without a clock tree | `make check-idle-power` at dc15a08 |
-| SLVT share | at most 25% of cells | 0% | r07 |
-| Static IR drop | 2% per rail | not met: 420 mV on VDD at the tag macros with the specification's feed points | r04 |
-| Coverage | 90% of lines and branches | passes | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 | `signoff --only mutants` |
-| Four-state run | no control output unknown after reset | passes (903 samples) | `make check-four-state` |
-| Scan | full scan, 8 chains (7 clk, 1 hclk) | 7 chains of 1,043 or 1,044 flops on clk, 47 flops on hclk; shift simulation passed on the r04 database | r04 |
+| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | WNS -13.9 ps on 3 of 15,738 endpoints (sign-off, extracted); +6.5 ps after the ECO stage (sign-off, r10); the changed clock-tree stage reads +36.8 ps after the tree and +3.4 ps after global-route repair (r09) | r08, r10, r09 |
+| Hold | 0 ps at FF, 8 ps uncertainty | -10.3 ps at FF on 14 endpoints (`scan_in[1]` paths), met after the ECO stage (r10); removal -37.8 ps on `rst_n` in shift mode in both | r08, r10 |
+| Port skew | 5% of the period (58.8 ps) | 67.6 ps at SS for 79 of 1,727 port registers | r08 |
+| Clock slew | 60 ps | 242.8 ps at TT on 23 clock pins | r08 |
+| Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload`, r08 |
+| Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use`, r08 |
+| Size | about 50,000 instances (estimate) | 56,666 cells after synthesis without ABC buffers, 69,453 instances routed without fill | r08 |
+| Starting utilization, aspect | 50%, 1.3:1 | 49.7%, core 185.76 x 142.56 um (1.303:1), die 190.08 x 146.88 um | r08 |
+| Idle standard-cell power | at most 15% of full load | 7.7% in both idle windows (1.40 mW against 18.15 mW) on the routed database | `make check-idle-power`, r08 |
+| SLVT share | at most 25% of cells | 0% | `make check-slvt-share`, r08 |
+| Static IR drop | 2% per rail | 14.59% on VSS and 11.70% on VDD on the earlier grid (sign-off); the reworked grid reads 1.21% and 0.94% in the flow's analysis of its placement | r08, r09 |
+| Routing | no router violation | 4 M4 spacing faults where the data macros abutted; the floorplan now leaves a gap | r08 |
+| Gate-level simulation | every run on both netlists | 23 of 24 in r08, where `test=resets` on the final netlist failed from a bench race; 24 of 24 with the corrected bench on r10's netlists | r08, r10 |
+| DRC, LVS, equivalence | pass | pass | r08 |
+| Coverage | 90% of lines and branches | 99.80% of lines, 98.98% of branches | `signoff --only coverage` at 4b883e2 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20; the five survivors are listed with their reasons in the specification | r08 |
+| Four-state run | no control output unknown after reset | passes (903 samples) | `make check-four-state`, r08 |
+| Scan | full scan, 8 chains (7 clk, 1 hclk) | 7,449 flops in 8 chains, shift simulation passes | `make check-scan-shift`, r08 |
+| Clock figures | measured | `clk` insertion 419.9 to 567.8 ps at SS (skew 147.9 ps), `hclk` skew 2.9 ps | `make check-clock-figures`, r08 |
+
+## RTL freeze
+
+The RTL is frozen at commit fac1136. The core and die outline that 50%
+starting utilization and 1.3:1 give for it, 185.76 x 142.56 um and
+190.08 x 146.88 um, are derived in the specification (Floorplan, Outline).
+From here on an RTL change needs a reason from a report, a review finding or
+a failing test, named in its commit. CI runs coverage with the bench and the
+mutants.
 
 ## What is closed and what is open
 
@@ -40,24 +57,28 @@ Closed:
 
 - the specification, the interface, the rebank note, the integration notes
   and the review table in `doc/`
-- the full-size RTL, the reference model and the twelve-run testbench; all
-  runs pass, and coverage and mutants meet their bars
-- the constraints for `func` and `shift`, and the flow through placement
-  and the clock tree, within 30 ps of setup closure at SS with scan flops in
-- a clean-clone run of `.ci/run` (about 40 minutes) at c2d21fc
-- the project's own checks (four-state run, SLVT share, idle power, clock
-  figures, scan shift), each shown to fail on a broken input
+- the full-size RTL (frozen), the reference model and the twelve-run
+  testbench; all runs pass on the RTL, and coverage and mutants meet their bars
+- the constraints for `func` and `shift`, and the flow from RTL to GDS and
+  hand-off views, with a content stamp for each stage
+- one whole `make signoff` from a clean checkout (r08), with every group of
+  `signoff` and every own check run to a verdict
+- the own checks (four-state run, SLVT share, idle power, clock figures, scan
+  shift), each shown to fail on a broken input, all passing on r08
 
-Open:
+Open, each on `signoff/pending` with its figure:
 
-- setup after the clock tree (r07: -21.1 ps on the DC path into the load
-  data register and on the root gate's enable)
-- routing and finish of the present RTL; the scripts ran once on an earlier
-  RTL (r04) and left four M4 spacing faults where data macros abut
-- the SRAM supply grid, whose static drop is far over 2% (r04)
-- a whole `make signoff` run from a clean checkout, and with it gate-level
-  simulation, equivalence, timing, power, IR, DRC and LVS sign-off
-- RTL freeze, which is not declared yet
+- setup (-13.9 ps) and hold (-10.3 ps) after routing in r08; the ECO stage
+  meets both on that database (r10) but has not run in a whole run
+- removal on `rst_n` in shift mode (-37.8 ps), which the flow does not repair,
+  since it repairs with the func constraints alone
+- port skew (67.6 ps against 58.8 ps) and clock slew at registers that the
+  tree builder hangs on trunk nets
+- static IR drop: the reworked grid and the gap between data macros have not
+  yet been through a sign-off run on a routed database
+- the mutant 14 case (error counter saturation) needs a run too long for the
+  mutant check, and the bench answers a redirect only four cycles after it
+  leaves
 
 ## Use
 
@@ -70,9 +91,9 @@ Python 3, with ASAP7 and the OpenROAD-flow-scripts platform files under
 |---|---|
 | `make -j 2 ci NUM_CORES=8` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through placement, then the floorplan check and the early sign-off run on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and stitching into `build/iex/` |
-| `make gds` | the flow on to the clock tree, routing, finish and GDS |
+| `make gds` | the flow on to the clock tree, routing, extraction and ECO, finish and GDS |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
-| `make signoff` | the flow to GDS, every group of `signoff`, then the project's own checks |
+| `make signoff` | the flow to GDS and the views, every group of `signoff` (with `--record` into `runs/signoff.csv`), then the project's own checks whatever the verdict |
 | `make checks own-checks-fail` | runs each own check on a broken input and expects it to fail |
 
 `build/` holds every generated file and may be a link to a cache folder.
