@@ -1036,13 +1036,14 @@ and 1 um of bar costs 3.2 mV. We therefore:
   macros, about 150 a net a macro. A stack on every bar would leave M6 a third
   of its tracks across a data macro, where the memory unit's pins cross way 3.
 
-The flow's drop analysis of the placed database of commit ca72b3b (run r08,
+The flow's drop analysis of the placed database of commit ca72b3b (run r09,
 Slow Liberty at 0.63 V, inputs at 20% activity, 69.7 mW) gives 7.62 mV
 (1.21%) on VDD at the tag macros of ways 1 and 3, and 5.94 mV (0.94%) on VSS
 at the tag macros of ways 0 and 2. The data macros read 4.0 and 4.2 mV and the
 worst cell 4.0 and 5.5 mV. An earlier grid, with 0.8 um M9 straps every
 10.8 um and M8 over the macros, left 49 stacks for all twelve macros, and
-sign-off read 17.9% on VDD on it. The sign-off figure of the present grid is
+sign-off read 11.70% on VDD and 14.59% on VSS on it (run r08, fed over the M9
+straps). The sign-off figure of the present grid is
 in the run table.
 
 Feed points
@@ -1261,7 +1262,7 @@ Targets
      - Project script on the final netlist
    * - Static IR drop
      - 2% per rail
-     - 1.2% (flow analysis, run r08)
+     - 1.2% (flow analysis, run r09)
      - Sign-off power grid and drop
    * - Utilization at start
      - 50%
