@@ -70,8 +70,11 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 # rst_n asserts at any time and the reset synchronizer releases it, so it is
 # bounded like a crossing.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n]
-# No hold relation for an asynchronous input
-set_false_path -hold -from [get_ports rst_n]
+# In shift mode the tester releases rst_n like a scan input, and its removal at
+# the synchronizer counts from the registers' mean clock arrival. The flow's
+# hold repair reads these constraints alone, so the same minimum stands here.
+# The maximum delay above still bounds the late side.
+set_input_delay {*}$core 0 [get_ports rst_n]
 
 # CLOCK CROSSINGS
 # clk and hclk are asynchronous. The bridge passes a toggle through two-flop
