@@ -70,8 +70,10 @@ Open, each on `signoff/pending` with its figure:
 
 - setup (-13.9 ps) and hold (-10.3 ps) after routing in r08; the ECO stage
   meets both on that database (r10) but has not run in a whole run
-- removal on `rst_n` in shift mode (-37.8 ps), which the flow does not repair,
-  since it repairs with the func constraints alone
+- removal on `rst_n` in shift mode (-37.8 ps), which the flow did not repair,
+  since it repairs with the func constraints alone; these now carry the same
+  minimum for `rst_n`, which a hold repair met with two buffers on r10's
+  database, but no run of the flow has used them yet
 - port skew (67.6 ps against 58.8 ps) and clock slew at registers that the
   tree builder hangs on trunk nets
 - static IR drop: the reworked grid and the gap between data macros have not
