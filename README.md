@@ -66,7 +66,7 @@ Closed:
 - the own checks (four-state run, SLVT share, idle power, clock figures, scan
   shift), each shown to fail on a broken input, all passing on r08
 
-Open, each on `signoff/pending` with its figure:
+Open (each sign-off miss stands on `signoff/pending` with its figure):
 
 - setup (-13.9 ps) and hold (-10.3 ps) after routing in r08; the ECO stage
   meets both on that database (r10) but has not run in a whole run
@@ -99,3 +99,5 @@ Python 3, with ASAP7 and the OpenROAD-flow-scripts platform files under
 | `make checks own-checks-fail` | runs each own check on a broken input and expects it to fail |
 
 `build/` holds every generated file and may be a link to a cache folder.
+`runs/signoff.csv` is written by `signoff run --record` in `make signoff`; the
+committed copy comes from run r08.
