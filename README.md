@@ -22,7 +22,7 @@ been made. Run names refer to `runs/index.rst`, where each run has its record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | WNS -13.9 ps on 3 of 15,738 endpoints (sign-off, extracted); +6.5 ps after the ECO stage (sign-off, r10); the changed clock-tree stage reads +36.8 ps after the tree and +3.4 ps after global-route repair (r09) | r08, r10, r09 |
+| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | WNS -13.9 ps on 3 of 15,738 endpoints (sign-off, extracted); +6.5 ps after the ECO stage (sign-off, r10); r09 reads +36.8 ps after the tree, +3.4 ps after global-route repair and -47.6 ps on 17 endpoints in sign-off without an ECO stage | r08, r10, r09 |
 | Hold | 0 ps at FF, 8 ps uncertainty | -10.3 ps at FF on 14 endpoints (`scan_in[1]` paths), met after the ECO stage (r10); removal -37.8 ps on `rst_n` in shift mode in both | r08, r10 |
 | Port skew | 5% of the period (58.8 ps) | 67.6 ps at SS for 79 of 1,727 port registers | r08 |
 | Clock slew | 60 ps | 242.8 ps at TT on 23 clock pins | r08 |
@@ -32,8 +32,8 @@ been made. Run names refer to `runs/index.rst`, where each run has its record.
 | Starting utilization, aspect | 50%, 1.3:1 | 49.7%, core 185.76 x 142.56 um (1.303:1), die 190.08 x 146.88 um | r08 |
 | Idle standard-cell power | at most 15% of full load | 7.7% in both idle windows (1.40 mW against 18.15 mW) on the routed database | `make check-idle-power`, r08 |
 | SLVT share | at most 25% of cells | 0% | `make check-slvt-share`, r08 |
-| Static IR drop | 2% per rail | 14.59% on VSS and 11.70% on VDD on the earlier grid (sign-off); the reworked grid reads 1.21% and 0.94% in the flow's analysis of its placement | r08, r09 |
-| Routing | no router violation | 4 M4 spacing faults where the data macros abutted; the floorplan now leaves a gap | r08 |
+| Static IR drop | 2% per rail | 0.59% on VDD and 0.46% on VSS on the reworked grid (sign-off, r09); 14.59% and 11.70% on the earlier grid (r08) | r09, r08 |
+| Routing | no router violation | none (sign-off routing passes, r09); 4 M4 spacing faults in r08, where the data macros abutted | r09, r08 |
 | Gate-level simulation | every run on both netlists | 23 of 24 in r08, where `test=resets` on the final netlist failed from a bench race; 24 of 24 with the corrected bench on r10's netlists | r08, r10 |
 | DRC, LVS, equivalence | pass | pass | r08 |
 | Coverage | 90% of lines and branches | 99.80% of lines, 98.98% of branches | `signoff --only coverage` at 4b883e2 |
@@ -76,8 +76,8 @@ Open (each sign-off miss stands on `signoff/pending` with its figure):
   database, but no run of the flow has used them yet
 - port skew (67.6 ps against 58.8 ps) and clock slew at registers that the
   tree builder hangs on trunk nets
-- static IR drop: the reworked grid and the gap between data macros have not
-  yet been through a sign-off run on a routed database
+- setup in r09 (-47.6 ps on the bypass paths after detailed routing, without
+  an ECO stage), and hold on `scan_in` paths (-15.1 ps)
 - the mutant 14 case (error counter saturation) needs a run too long for the
   mutant check, and the bench answers a redirect only four cycles after it
   leaves
