@@ -102,14 +102,14 @@ tool lines, the cause and the fix.
      - 69,453 without fill
    * - r09
      - ca72b3b, clean checkout
-     - global route repaired (detailed route running at the time of this record)
-     - +3.4 (global route)
+     - final database and views; sign-off routing, grid, power, ir, slack
+     - -47.6 (sign-off, extracted; +3.4 at global route)
+     - -0.26
+     - -13.7 (FF), -53.7 removal in shift
      - 0
-     - +4.1 (fast, global route)
-     - 0
-     - not known yet
-     - 14,383.3 with macros (placed)
-     - 65,283 (placed)
+     - 0 router violations
+     - 14,847.7 with macros
+     - 69,300 without fill
    * - r10
      - ECO of b02f49e on r08's routed database
      - ECO and final stage; sign-off slack, clocks, routing, gatesim

@@ -63,6 +63,8 @@ Closed:
   hand-off views, with a content stamp for each stage
 - one whole `make signoff` from a clean checkout (r08), with every group of
   `signoff` and every own check run to a verdict
+- routing without violation and static drop within 2% (0.59% and 0.46%) on
+  the reworked grid with the 15.12 um macro gap (r09)
 - the own checks (four-state run, SLVT share, idle power, clock figures, scan
   shift), each shown to fail on a broken input, all passing on r08
 
