@@ -1043,8 +1043,9 @@ at the tag macros of ways 0 and 2. The data macros read 4.0 and 4.2 mV and the
 worst cell 4.0 and 5.5 mV. An earlier grid, with 0.8 um M9 straps every
 10.8 um and M8 over the macros, left 49 stacks for all twelve macros, and
 sign-off read 11.70% on VDD and 14.59% on VSS on it (run r08, fed over the M9
-straps). The sign-off figure of the present grid is
-in the run table.
+straps). Sign-off on the routed database of run r09, with the workload's
+power and the 384 feed points a net, reads 4.11 mV (0.59%) on VDD and 3.20 mV
+(0.46%) on VSS.
 
 Feed points
 -----------
@@ -1262,7 +1263,7 @@ Targets
      - Project script on the final netlist
    * - Static IR drop
      - 2% per rail
-     - 1.2% (flow analysis, run r09)
+     - 0.59% (sign-off, run r09)
      - Sign-off power grid and drop
    * - Utilization at start
      - 50%
