@@ -90,5 +90,12 @@ database, with the configuration of ca72b3b (384 feed points a net):
      - -38.0 ps
      - -53.7 ps
 
-The ``clocks`` group had not finished when this record was written. Other
-groups were not run on this database.
+   * - clocks, port skew at SS
+     - 67.6 ps against 58.8 ps, 79 registers
+     - pass
+   * - clocks, clock slew at TT
+     - 242.8 ps, 23 pins
+     - 87.8 ps against 60 ps, 34 pins (``mem_miss_addr[3]``, miss unit's
+       gated branch)
+
+Other groups were not run on this database.

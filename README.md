@@ -24,8 +24,8 @@ been made. Run names refer to `runs/index.rst`, where each run has its record.
 |---|---|---|---|
 | Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | WNS -13.9 ps on 3 of 15,738 endpoints (sign-off, extracted); +6.5 ps after the ECO stage (sign-off, r10); r09 reads +36.8 ps after the tree, +3.4 ps after global-route repair and -47.6 ps on 17 endpoints in sign-off without an ECO stage | r08, r10, r09 |
 | Hold | 0 ps at FF, 8 ps uncertainty | -10.3 ps at FF on 14 endpoints (`scan_in[1]` paths), met after the ECO stage (r10); removal -37.8 ps on `rst_n` in shift mode in both | r08, r10 |
-| Port skew | 5% of the period (58.8 ps) | 67.6 ps at SS for 79 of 1,727 port registers | r08 |
-| Clock slew | 60 ps | 242.8 ps at TT on 23 clock pins | r08 |
+| Port skew | 5% of the period (58.8 ps) | met (r09); 67.6 ps at SS for 79 of 1,727 port registers in r08 | r09, r08 |
+| Clock slew | 60 ps | 87.8 ps at TT on 34 clock pins (r09); 242.8 ps on 23 in r08 | r09, r08 |
 | Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload`, r08 |
 | Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use`, r08 |
 | Size | about 50,000 instances (estimate) | 56,666 cells after synthesis without ABC buffers, 69,453 instances routed without fill | r08 |
@@ -76,8 +76,8 @@ Open (each sign-off miss stands on `signoff/pending` with its figure):
   since it repairs with the func constraints alone; these now carry the same
   minimum for `rst_n`, which a hold repair met with two buffers on r10's
   database, but no run of the flow has used them yet
-- port skew (67.6 ps against 58.8 ps) and clock slew at registers that the
-  tree builder hangs on trunk nets
+- clock slew at TT (87.8 ps against 60 ps on 34 pins in r09), at registers on
+  the miss unit's gated branch that hang on the tree's upper nets
 - setup in r09 (-47.6 ps on the bypass paths after detailed routing, without
   an ECO stage), and hold on `scan_in` paths (-15.1 ps)
 - the mutant 14 case (error counter saturation) needs a run too long for the
