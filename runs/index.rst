@@ -102,7 +102,7 @@ tool lines, the cause and the fix.
      - 69,453 without fill
    * - r09
      - ca72b3b, clean checkout
-     - final database and views; sign-off routing, grid, power, ir, slack
+     - final database and views; sign-off routing, grid, power, ir, slack, clocks
      - -47.6 (sign-off, extracted; +3.4 at global route)
      - -0.26
      - -13.7 (FF), -53.7 removal in shift

@@ -89,7 +89,6 @@ database, with the configuration of ca72b3b (384 feed points a net):
    * - slack, removal in shift mode at SS
      - -38.0 ps
      - -53.7 ps
-
    * - clocks, port skew at SS
      - 67.6 ps against 58.8 ps, 79 registers
      - pass
