@@ -1116,6 +1116,31 @@ have only a typical view, so every figure that rests on them is an estimate.
 Crossings between ``clk`` and ``hclk`` are bounded by a maximum delay of one
 ``clk`` period, with no hold check.
 
+Clock tree
+----------
+
+The clock-tree stage (``flow/cts.tcl``) builds the tree in five steps.
+
+- Each clock gate moves to the centre of what it drives and is sized for its
+  load (ICGx1 to ICGx5); gates that drive other gates move last.
+- The tree builder buffers every clock net with BUFx4, BUFx8 and BUFx12 and
+  clusters the sinks. Each SRAM keeps its clock pin on its own gate, which
+  hangs on the register tree.
+- The execute cluster's root gate goes back beside its enable driver, behind
+  one BUFx4 that delays the cluster by about 30 ps.
+- Leaf nets whose sinks have a clock slew over 45 ps on the placement
+  estimate at the slow corner are split by distance: each group of such sinks
+  within a 24 um square gets a BUFx8 at its centre (``flow/clock_slew.tcl``).
+  Run r09, without this step, read 87.8 ps at TT on 34 clock pins after
+  routing, on leaf nets of 50 to 135 um behind BUFx12 drivers, against the
+  60 ps limit; on its clock-tree database the estimate named the same pins
+  within 10 ps of the routed slow corner, and the routed slow corner read 4 to
+  36% over TT. Run r11, with the step (20 buffers on 14 nets), read 46.1 ps at
+  TT, but the buffers come after the tree is balanced, and five port
+  registers behind them missed the port skew limit by 1.0 ps.
+- Setup is repaired with a 30 ps margin and hold with a 6 ps margin, keeping
+  20 ps of setup slack.
+
 Hard paths
 ----------
 

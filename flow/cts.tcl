@@ -107,8 +107,29 @@ foreach gate $root_gates {
   }
 }
 detailed_placement
-
 estimate_parasitics -placement
+
+# CLOCK SLEW
+# The placement estimate read within 10 ps of the routed slow corner on the
+# clock pins over 50 ps in run r09, and the routed slow corner read 4 to 36%
+# over the typical one there, so 45 ps here holds the 60 ps of the typical
+# corner with margin after routing.
+source flow/clock_slew.tcl
+set channel [open $reports/cts_clock_slew.txt w]
+split_clock_nets 45.0 12000 BUFx8_ASAP7_75t_L $channel
+detailed_placement
+# The timer takes the new buffers into the clock network only when the clocks
+# are set again; before that a split pin keeps its old slew.
+read_flow_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set worst 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+  set worst [expr {max($worst, [get_property $pin slew_max])}]
+}
+puts $channel [format "clock slew after the split: worst clock pin %.1f ps at the slow corner, placement estimate" $worst]
+close $channel
+
 report_clock_skew -setup -scenes slow -digits 1 > $reports/cts_skew.txt
 report_clock_skew -hold -scenes fast -digits 1 >> $reports/cts_skew.txt
 report_clock_latency -scenes slow -digits 1 > $reports/cts_latency.txt
