@@ -1030,8 +1030,11 @@ and 1 um of bar costs 3.2 mV. We therefore:
   between a VSS and a VDD strap (the four middles lie within 0.25 um of one
   phase of the 2.9 um pitch; the flow computes the offset, 0.945 um at this
   size), which puts a stack of either net within 0.4 um of the middle,
-- put a stack with cuts across the whole strap on every tag bar under a strap
-  of its net (8 cuts, 5.8 ohm from M4 to M9),
+- put a six-cut stack on every tag bar under a strap of its net. Run r11 had
+  cuts across the whole strap (8 cuts, 5.8 ohm from M4 to M9), whose M7 pads
+  are 0.83 um wide, over the kit's 640 nm maximum (rule M7.W.2); six cuts make
+  0.602 um pads, read from the power-grid database of the present commit,
+  which no whole run has taken further,
 - put two-cut stacks (23 ohm) on every other bar of each net over the data
   macros, about 150 a net a macro. A stack on every bar would leave M6 a third
   of its tracks across a data macro, where the memory unit's pins cross way 3.

@@ -12,12 +12,14 @@ BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
 
 .PHONY: own-checks own-checks-fail check-four-state check-four-state-fails check-slvt-share check-slvt-share-fails \
         check-idle-power check-idle-power-fails check-clock-figures check-clock-figures-dry-run \
-        check-clock-figures-fails check-scan-shift check-scan-shift-fails
+        check-clock-figures-fails check-scan-shift check-scan-shift-fails check-error-saturation \
+        check-error-saturation-fails
 
-own-checks: check-four-state check-slvt-share check-idle-power check-clock-figures check-scan-shift
+own-checks: check-four-state check-slvt-share check-idle-power check-clock-figures check-scan-shift \
+            check-error-saturation
 
 own-checks-fail: check-four-state-fails check-slvt-share-fails check-idle-power-fails check-clock-figures-fails \
-                 check-scan-shift-fails
+                 check-scan-shift-fails check-error-saturation-fails
 
 # Runs a check on a broken input, which must fail with the given message.
 define expect_own_failure
@@ -144,3 +146,41 @@ check-scan-shift-fails: $(OWN_CHECKS)/cells/cells.v
 	@! cmp -s tests/cases/scan_chains_case.v $(SCAN_CASE)/cut.v || { echo "$@: the chain was not cut"; exit 1; }
 	$(call expect_own_failure,tclsh scripts/scan_shift.tcl $(SCAN_CASE)/cut tests/cases/scan_chains_case.txt \
 	  scan_chains_case $(SCAN_CASE)/cut.v $(OWN_CHECKS)/cells/cells.v scripts/scan_shift.sv,does not shift)
+
+# ERROR COUNTER SATURATION
+# The bench's error_saturation case counts 65,538 tag parity errors on one way,
+# about 2 ms of simulated time, so it runs here and not among the sign-off runs.
+SATURATION = $(OWN_CHECKS)/error_saturation
+SATURATION_MODELS = models/fakeram7_64x28.sv $(OWN_CHECKS)/fakeram_256x64.v $(OWN_CHECKS)/cells/cells.v
+SATURATION_SECONDS = 900
+
+# Builds the bench on the given RTL files into a folder.
+define saturation_build
+	@mkdir -p $(1)
+	verilator --binary --timing -j 4 --threads 1 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	  --top-module iex_tb -Mdir $(1)/obj -o bench $(2) $(SATURATION_MODELS) $(BENCH_FILES) > $(1)/build.log 2>&1 \
+	  || { tail -5 $(1)/build.log; echo "error_saturation: FAIL: the bench does not build, see $(1)/build.log"; exit 1; }
+endef
+
+# Runs the case from a build folder. It passes only when the bench ends in time
+# and prints its pass line and no failure.
+saturation_run = { timeout $(SATURATION_SECONDS) $(1)/obj/bench +verilator+seed+1 +test=error_saturation \
+  +period_ns=$(PERIOD_NS) > $(1)/run.log 2>&1; status=$$?; \
+  grep -E '^(cycle [0-9]+: error_saturation|BENCH)|%Error|Assertion failed|walltime|cpu ' $(1)/run.log; \
+  test $$status -ne 124 || echo "error_saturation: timed out after $(SATURATION_SECONDS) s"; \
+  test $$status -eq 0 && grep -qx 'BENCH PASS' $(1)/run.log && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $(1)/run.log; }
+
+check-error-saturation: $(OWN_CHECKS)/fakeram_256x64.v $(OWN_CHECKS)/cells/cells.v
+	$(call saturation_build,$(SATURATION),$(RTL_FILES))
+	@$(call saturation_run,$(SATURATION)) || { echo "error_saturation: FAIL, see $(SATURATION)/run.log"; exit 1; }
+
+# The counter of a copy of the RTL wraps past 0xFFFF.
+WRAPPING = $(OWN_CHECKS)/error_saturation_wrapping
+
+check-error-saturation-fails: $(OWN_CHECKS)/fakeram_256x64.v $(OWN_CHECKS)/cells/cells.v
+	@mkdir -p $(WRAPPING)
+	sed 's/ && error_count\[way\] != 16.hFFFF)/)/' rtl/iex_config_regs.sv > $(WRAPPING)/iex_config_regs.sv
+	@! cmp -s rtl/iex_config_regs.sv $(WRAPPING)/iex_config_regs.sv || { echo "$@: the saturation was not removed"; exit 1; }
+	$(call saturation_build,$(WRAPPING),$(patsubst rtl/iex_config_regs.sv,$(WRAPPING)/iex_config_regs.sv,$(RTL_FILES)))
+	$(call expect_own_failure,$(call saturation_run,$(WRAPPING)),PERR_WAY2 reads 00000000 after 65536 errors)

@@ -1363,6 +1363,98 @@ module iex_tb;
     expect_parity_counts();
   endtask
 
+  // One load's fill repeats in place, once for each error on way 2 of set 3, until
+  // the way's counter has counted past 0xFFFF. Each repeat is armed after its miss
+  // request, which follows the repair write, and the last beat waits for the arm,
+  // so that exactly the valid tag write is corrupted.
+  task automatic test_error_saturation();
+    test_plan saturation;
+    program_builder builder;
+    longint unsigned misses_before;
+    longint unsigned beats_before;
+    bit [29:0] line;
+    bit [31:0] count;
+    bit [31:0] expected;
+    int counted;
+    int errors_to_count;
+    bit read_back;
+
+    // ways 0 and 1 of set 3 valid, then one load to set 3
+    saturation = new();
+    builder = new(saturation, program_random);
+    saturation.entry = builder.region();
+    builder.start(saturation.entry);
+    builder.initialise_registers();
+    builder.set_register(28, data_page(0));
+    void'(builder.load(OP_LD, 1, 28, 39'h400));
+    void'(builder.load(OP_LD, 1, -1, data_page(1) + 39'h0C0));
+    void'(builder.load(OP_LD, 1, -1, data_page(2) + 39'h0C0));
+    saturation.pauses.push_back(builder.pause());
+    void'(builder.load(OP_LD, 2, 28, 39'h0C8));
+    saturation.pauses.push_back(builder.pause());
+    void'(builder.load(OP_LD, 3, 28, 39'h0C8));
+    builder.finish(saturation);
+    start_plan(saturation);
+    settle("after the warm-up");
+    expect_parity_counts();
+
+    // fastest memory unit
+    miss_ready_percent = 100;
+    fill_latency_low = 1;
+    fill_latency_high = 1;
+    beat_gap_percent = 0;
+
+    // the cold miss, checked by the model
+    misses_before = miss_accepts;
+    beats_before = beats_sent;
+    release_pause(0);
+    wait_until(miss_accepts, misses_before + 1, 2000, "the first miss request");
+    line = fill_line;
+    checking = 1'b0;
+
+    // one arm a fill, then a last fill without one
+    errors_to_count = 32'hFFFF + 3;
+    for (counted = 0; counted <= errors_to_count; counted++) begin
+      if (counted > 0) begin
+        wait_until(miss_accepts, misses_before + longint'(counted) + 1, 300, "the repeated fill");
+        if (fill_line != line) fail($sformatf("repeated fill of line %h, expected %h", fill_line, line));
+      end
+      read_back = counted % 8192 == 0 || counted >= 32'hFFFF;
+      expected = counted < 32'hFFFF ? counted : 32'hFFFF;
+      fork
+        begin
+          if (counted < errors_to_count) register_write(8'h00, 32'h7);
+          if (read_back) register_read(8'h18, count);
+        end
+        begin
+          wait_until(beats_sent, beats_before + 4 * longint'(counted) + 3, 300, "three beats");
+          fill_held = 1'b1;
+        end
+      join
+      fill_held = 1'b0;
+      if (read_back) begin
+        if (counted % 8192 == 0) note($sformatf("error_saturation: %0d errors counted, PERR_WAY2 reads %h", counted, count));
+        if (count != expected) fail($sformatf("PERR_WAY2 reads %h after %0d errors, expected %h", count, counted, expected));
+      end
+    end
+
+    // the last fill is clean, so the load completes
+    wait_quiet(40, "after the last fill");
+    if (miss_accepts != misses_before + longint'(errors_to_count) + 1) begin
+      fail($sformatf("%0d miss requests for %0d errors", miss_accepts - misses_before, errors_to_count));
+    end
+    model.cache.errors[2] = 16'hFFFF;
+    checking = 1'b1;
+    settle("after the saturated counter");
+    expect_register(8'h18, 32'hFFFF);
+    expect_parity_counts();
+
+    // the line is valid once and holds its data
+    release_pause(1);
+    finish_test("error_saturation");
+    expect_parity_counts();
+  endtask
+
   // the log of background reads around a core reset
   task automatic check_reset_log(realtime fall, realtime rise, bit [31:0] before_value, bit [31:0] after_value);
     realtime hclk_period;
@@ -1589,16 +1681,19 @@ module iex_tb;
       "parity": test_parity();
       "resets": test_resets();
       "random": test_random();
+      "error_saturation": test_error_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (failures == 0) $display("BENCH PASS");
     $finish;
   end
 
-  // watchdog
+  // watchdog, longer for the counter saturation run
   initial begin
-    #(2_000_000);
-    fail("watchdog: the run did not finish in 2 ms");
+    int limit_ms;
+    limit_ms = $test$plusargs("test=error_saturation") ? 4 : 2;
+    #(real'(limit_ms) * 1_000_000.0);
+    fail($sformatf("watchdog: the run did not finish in %0d ms", limit_ms));
   end
 
 endmodule
