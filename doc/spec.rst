@@ -1341,12 +1341,21 @@ bench kills them.
      - Why no run catches it
    * - 14, ``iex_config_regs``: the error counter's saturation at 0xFFFF
        removed
-     - A real difference, seen only after 65,535 counted parity errors. Each
-       needs its own arming write to CTRL over AHB, and the fastest loop we
-       built takes 28.2 clk an error (2,000 errors in 56,321 cycles), about
-       1.85 million cycles in all. The mutant check allows 12 CPU seconds a
-       run, so the case is left to a long run outside it, which has not been
-       written.
+     - A real difference, seen only after 65,535 counted parity errors, too
+       long for the mutant check's 12 CPU seconds a run. The bench's
+       ``error_saturation`` case, run by ``make check-error-saturation``
+       outside the sign-off runs, shows it. One load to way 2 of set 3 has its
+       fill repeated in place 65,538 times (Miss and fill, step 7): after each
+       miss request the bench arms injection with one CTRL write and holds the
+       last fill beat until the write completes, so the valid tag write is
+       corrupted and the repeated read of the set counts the error. This takes
+       25.3 clk an error, 1.66 million cycles and about 23 CPU seconds.
+       PERR_WAY2 reads the exact count at every 8,192 errors and 0xFFFF after
+       errors 65,535 to 65,538 and after the load completes, and the other
+       three counters read 0. On a copy of the RTL without the saturation
+       term, ``make check-error-saturation-fails`` sees the run fail with
+       "PERR_WAY2 reads 00000000 after 65536 errors". The mutant check itself
+       still counts the mutant as a survivor.
    * - 23, ``iex_data_sram``: the reset term of one data macro's gate enable
        removed
      - No effect at the ports. The macro then misses clock edges only in

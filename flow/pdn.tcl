@@ -60,15 +60,17 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 # 0.768 um, and each bar gets a stack to every M9 strap of its net above it.
 # The drop analysis hangs a macro's current on the middle of its bars, from
 # where it runs along the 0.096 um bar (5 ohm/um) to the stacks. A tag macro's
-# bar carries 0.6 mA and takes cuts across the whole strap. A data macro's
+# bar carries 0.6 mA and takes cuts across most of the strap. A data macro's
 # current is spread over 56 bars a net, so two cuts a stack do, and leave
 # most of the tracks under the strap to signals on M5 and M7. With a halo,
-# pdngen left the bars next to another macro without stacks.
+# pdngen left the bars next to another macro without stacks. A tag stack takes
+# six cuts, since eight made M7 pads 0.83 um wide, over the 640 nm maximum of
+# rule M7.W.2 (run r11); six make them 0.602 um.
 define_pdn_grid -name data -macro -cells fakeram_256x64 -orient {R0 MY} -halo {0 0 0 0} -voltage_domains CORE
 add_pdn_connect -grid data -layers {M4 M9} -cut_pitch 0.114 -max_columns 2
 
 define_pdn_grid -name tags -macro -cells fakeram7_64x28 -orient {R0 MY} -halo {0 0 0 0} -voltage_domains CORE
-add_pdn_connect -grid tags -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid tags -layers {M4 M9} -cut_pitch 0.114 -max_columns 6
 
 pdngen
 
