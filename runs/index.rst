@@ -120,3 +120,13 @@ tool lines, the cause and the fix.
      - 4 router violations
      - not summarised
      - not summarised
+   * - r11
+     - 818d136 (RTL of fac1136), clean checkout; placement built at 7264c04
+     - whole ``make signoff``: ECO stage, GDS, views, every sign-off group, own checks
+     - +6.8 (sign-off, extracted)
+     - 0
+     - +2.6 (FF), removal met
+     - 0
+     - 0 router violations; DRC M7.W.2, 32 markers
+     - 14,862.3 with macros
+     - 69,474 without fill

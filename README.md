@@ -7,40 +7,47 @@ file through a crossbar with full bypass, and executes them in two integer pipes
 and a load/store pipe with a 16-entry micro-TLB and a 16 KB four-way data cache
 in twelve SRAM macros. It is one flat block, `iex`, on ASAP7 at 850 MHz.
 
-![routed layout, run r08](runs/r08_final.png)
+![routed layout, run r11](runs/r11_final.png)
 
 ## Targets and results
 
-The design is not signed off. The figures come from run r08, the first whole
-`make signoff` from a clean checkout, at commit 4b883e2 (RTL of fac1136), where
-`signoff` gave SIGNOFF FAIL with 22 groups passed. Later commits change the
-supply grid, the macro gap, the clock-tree and routing repair and the bench's
-reset drive, and add the ECO stage. Run r09 takes commit ca72b3b to global
-routing, and run r10 is the ECO stage (b02f49e) on r08's routed database; where
-a row gives their figures it names them. No whole run of the present commit has
-been made. Run names refer to `runs/index.rst`, where each run has its record.
+The design is not signed off. The figures come from run r11, a whole
+`make signoff` from a clean checkout: the flow ran at commit 818d136 (RTL of
+fac1136; synthesis and placement were built at 7264c04, whose inputs to those
+stages are the same), and `signoff` gave SIGNOFF FAIL with 24 groups passed.
+Three groups failed: `slack` only because its three pending rows no longer
+failed, `clocks` on port skew (59.8 ps against 58.8 ps) and on its stale
+slew row, and `drc` on one rule, M7.W.2. The pending list has since been
+brought to the two real misses, and a run of `signoff run --only
+slack,clocks,drc` with it is described in the run's record. A later commit
+gives the tag macros' supply stacks six cuts for the DRC miss; no run has
+used it yet. Run names refer to
+`runs/index.rst`, where each run has its record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | WNS -13.9 ps on 3 of 15,738 endpoints (sign-off, extracted); +6.5 ps after the ECO stage (sign-off, r10); r09 reads +36.8 ps after the tree, +3.4 ps after global-route repair and -47.6 ps on 17 endpoints in sign-off without an ECO stage | r08, r10, r09 |
-| Hold | 0 ps at FF, 8 ps uncertainty | -10.3 ps at FF on 14 endpoints (`scan_in[1]` paths), met after the ECO stage (r10); removal -37.8 ps on `rst_n` in shift mode in both | r08, r10 |
-| Port skew | 5% of the period (58.8 ps) | met (r09); 67.6 ps at SS for 79 of 1,727 port registers in r08 | r09, r08 |
-| Clock slew | 60 ps | 87.8 ps at TT on 34 clock pins (r09); 242.8 ps on 23 in r08 | r09, r08 |
-| Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload`, r08 |
-| Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use`, r08 |
-| Size | about 50,000 instances (estimate) | 56,666 cells after synthesis without ABC buffers, 69,453 instances routed without fill | r08 |
-| Starting utilization, aspect | 50%, 1.3:1 | 49.7%, core 185.76 x 142.56 um (1.303:1), die 190.08 x 146.88 um | r08 |
-| Idle standard-cell power | at most 15% of full load | 7.7% in both idle windows (1.40 mW against 18.15 mW) on the routed database | `make check-idle-power`, r08 |
-| SLVT share | at most 25% of cells | 0% | `make check-slvt-share`, r08 |
-| Static IR drop | 2% per rail | 0.59% on VDD and 0.46% on VSS on the reworked grid (sign-off, r09); 14.59% and 11.70% on the earlier grid (r08) | r09, r08 |
-| Routing | no router violation | none (sign-off routing passes, r09); 4 M4 spacing faults in r08, where the data macros abutted | r09, r08 |
-| Gate-level simulation | every run on both netlists | 23 of 24 in r08, where `test=resets` on the final netlist failed from a bench race; 24 of 24 with the corrected bench on r10's netlists | r08, r10 |
-| DRC, LVS, equivalence | pass | pass | r08 |
-| Coverage | 90% of lines and branches | 99.80% of lines, 98.98% of branches | `signoff --only coverage` at 4b883e2 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20; the five survivors are listed with their reasons in the specification | r08 |
-| Four-state run | no control output unknown after reset | passes (903 samples) | `make check-four-state`, r08 |
-| Scan | full scan, 8 chains (7 clk, 1 hclk) | 7,449 flops in 8 chains, shift simulation passes | `make check-scan-shift`, r08 |
-| Clock figures | measured | `clk` insertion 419.9 to 567.8 ps at SS (skew 147.9 ps), `hclk` skew 2.9 ps | `make check-clock-figures`, r08 |
+| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | met: WNS +6.8 ps at SS in func mode (sign-off, extracted), +647.3 ps in shift mode | r11 |
+| Hold and removal | 0 ps at FF, 8 ps uncertainty | met: +2.6 ps at FF, +16.4 ps at SS, in both modes (`rst_n` removal included) | r11 |
+| Port skew | 5% of the period (58.8 ps) | 59.8 ps at SS on 5 of 1,727 port registers (`u_complex.xr_rd[3]`, behind a clock-slew buffer); met in r09 | r11, r09 |
+| Clock slew | 60 ps | met: 46.1 ps at TT (87.8 ps in r09, before the leaf-net split) | r11 |
+| Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload`, r11 |
+| Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use`, r11 |
+| Size | about 50,000 instances (estimate) | 56,666 logic cells after synthesis, 69,474 instances routed without fill | r11 |
+| Starting utilization, aspect | 50%, 1.3:1 | 49.7%, core 185.76 x 142.56 um (1.303:1), die 190.08 x 146.88 um | r11 |
+| Idle standard-cell power | at most 15% of full load | 7.8% in both idle windows (1.42 mW against 18.33 mW) on the routed database | `make check-idle-power`, r11 |
+| SLVT share | at most 25% of cells | 0% | `make check-slvt-share`, r11 |
+| Static IR drop | 2% per rail | met: 0.59% (4.11 mV), worst rail | sign-off `ir`, r11 |
+| Power | measured | 45.4 mW in the workload, 36.5 mW of it in the SRAMs (Liberty and the specification's addition) | sign-off `power`, r11 |
+| Routing | no router violation | met: 0 after routing and after the ECO stage | r11 |
+| Gate-level simulation | every run on both netlists | 24 of 24 | r11 |
+| DRC | no class of error beyond a stock block's | 32 markers of M7.W.2 (M7 wider than 640 nm) in the 60 of 300 windows drawn, at the eight-cut supply stacks on the tag macros | r11 |
+| LVS, equivalence | pass | pass | r11 |
+| Coverage | 90% of lines and branches | 99.80% of lines, 98.98% of branches | r11 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20; the five survivors are listed with their reasons in the specification | r11 |
+| Four-state run | no control output unknown after reset | passes (903 samples) | `make check-four-state`, r11 |
+| Scan | full scan, 8 chains (7 clk, 1 hclk) | 7,449 flops in 8 chains, shift simulation passes | `make check-scan-shift`, r11 |
+| Clock figures | measured | `clk` insertion 450.0 to 565.8 ps at SS (skew 115.8 ps, 147.9 ps in r08), `hclk` skew 3.1 ps | `make check-clock-figures`, r11 |
+| Error counter saturation (mutant 14) | the counter stops at 0xFFFF | passes: 0xFFFF after 65,535 to 65,538 errors, 20.3 CPU s | `make check-error-saturation` at 28293ec, not part of r11 |
 
 ## RTL freeze
 
@@ -58,31 +65,38 @@ Closed:
 - the specification, the interface, the rebank note, the integration notes
   and the review table in `doc/`
 - the full-size RTL (frozen), the reference model and the twelve-run
-  testbench; all runs pass on the RTL, and coverage and mutants meet their bars
+  testbench; all runs pass on the RTL and on both netlists, and coverage and
+  mutants meet their bars
 - the constraints for `func` and `shift`, and the flow from RTL to GDS and
-  hand-off views, with a content stamp for each stage
-- one whole `make signoff` from a clean checkout (r08), with every group of
-  `signoff` and every own check run to a verdict
-- routing without violation and static drop within 2% (0.59% and 0.46%) on
-  the reworked grid with the 15.12 um macro gap (r09)
+  hand-off views, with a content stamp for each stage and an ECO stage on the
+  routed database
+- whole `make signoff` runs from a clean checkout (r08, r11), with every group
+  of `signoff` and every own check run to a verdict
+- setup, hold and removal in both modes at every corner, clock slew, static
+  drop, routing, gate-level simulation, LVS and equivalence (r11)
 - the own checks (four-state run, SLVT share, idle power, clock figures, scan
-  shift), each shown to fail on a broken input, all passing on r08
+  shift, error counter saturation), each shown to fail on a broken input
 
 Open (each sign-off miss stands on `signoff/pending` with its figure):
 
-- setup (-13.9 ps) and hold (-10.3 ps) after routing in r08; the ECO stage
-  meets both on that database (r10) but has not run in a whole run
-- removal on `rst_n` in shift mode (-37.8 ps), which the flow did not repair,
-  since it repairs with the func constraints alone; these now carry the same
-  minimum for `rst_n`, which a hold repair met with two buffers on r10's
-  database, but no run of the flow has used them yet
-- clock slew at TT (87.8 ps against 60 ps on 34 pins in r09), at registers on
-  the miss unit's gated branch that hang on the tree's upper nets
-- setup in r09 (-47.6 ps on the bypass paths after detailed routing, without
-  an ECO stage), and hold on `scan_in` paths (-15.1 ps)
-- the mutant 14 case (error counter saturation) needs a run too long for the
-  mutant check, and the bench answers a redirect only four cycles after it
-  leaves
+- DRC rule M7.W.2: the M4-to-M9 supply stacks on the tag macros' bars take
+  eight cuts at 0.114 um across the 0.95 um M9 strap, which makes their M7
+  pads 0.83 um wide against a 640 nm maximum (32 markers in the 60 windows
+  drawn in r11, all over tag macros 1 and 2). The data macros' two-cut stacks
+  make 0.146 um pads. Run r08, on the earlier grid, had none. The power-grid
+  stage now puts six cuts in a tag stack (0.602 um pads, read from its
+  database), but no run has yet taken that grid through routing and
+  sign-off.
+- port skew, 59.8 ps against 58.8 ps on 5 of 1,727 port registers in r11: the
+  clock-slew split puts a BUFx8 ahead of registers such as
+  `u_complex.xr_rd[3]` after the tree has been balanced, so they are clocked
+  about 40 ps later than their neighbours. The split belongs in the tree
+  builder's clustering, or its buffers' delay must be balanced.
+- the mutant check still counts mutant 14 (error counter saturation) as a
+  survivor, since its run takes 20 CPU seconds against the check's 12; the
+  own check `make check-error-saturation` shows the case. The bench answers a
+  redirect only four cycles after it leaves.
+- CI takes about 43 minutes, most of it global placement.
 
 ## Use
 
@@ -99,7 +113,8 @@ Python 3, with ASAP7 and the OpenROAD-flow-scripts platform files under
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
 | `make signoff` | the flow to GDS and the views, every group of `signoff` (with `--record` into `runs/signoff.csv`), then the project's own checks whatever the verdict |
 | `make checks own-checks-fail` | runs each own check on a broken input and expects it to fail |
+| `make check-error-saturation` | the bench's long error-counter saturation run (about 2 minutes with its build) |
 
 `build/` holds every generated file and may be a link to a cache folder.
 `runs/signoff.csv` is written by `signoff run --record` in `make signoff`; the
-committed copy comes from run r08.
+committed copy comes from run r11.
