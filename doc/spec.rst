@@ -1139,8 +1139,18 @@ The clock-tree stage (``flow/cts.tcl``) builds the tree in five steps.
   60 ps limit; on its clock-tree database the estimate named the same pins
   within 10 ps of the routed slow corner, and the routed slow corner read 4 to
   36% over TT. Run r11, with the step (20 buffers on 14 nets), read 46.1 ps at
-  TT, but the buffers come after the tree is balanced, and five port
-  registers behind them missed the port skew limit by 1.0 ps.
+  TT, but the buffers came after the tree was balanced, each behind the
+  buffer it split, and five port registers behind one of them missed the
+  port skew limit by 1.0 ps. A new buffer on a net that a clock buffer drives
+  therefore stands beside that buffer, fed from the net above it, so that its
+  sinks keep their depth in the tree; where its sinks then come 20 ps or more
+  before the registers' mean arrival at the slow corner, it moves behind the
+  clock buffer. On the clock-tree database of run r12's placement this took
+  the latest port register from 79.9 to 69.9 ps after the mean on the
+  placement estimate (68.4 ps before any split), with the same worst clock
+  pin (40.8 ps at SS); 9 of the 22 new buffers moved behind their clock
+  buffer. How the estimate compares with the routed figure at this step has
+  not been measured.
 - Setup is repaired with a 30 ps margin and hold with a 6 ps margin, keeping
   20 ps of setup slack.
 

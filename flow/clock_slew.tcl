@@ -18,6 +18,8 @@ proc clock_pin_xy {pin} {
 
 # Returns the number of buffers added; writes one line to the channel.
 proc split_clock_nets {limit reach buffer channel} {
+  set siblings 0
+  set ::clock_slew_siblings {}
   set far [dict create]
   set pins 0
   foreach pin [get_pins -hierarchical */CLK] {
@@ -41,6 +43,15 @@ proc split_clock_nets {limit reach buffer channel} {
       error "clock slew: [get_full_name $net] has no single driving pin"
     }
     lassign [clock_pin_xy $driver] driver_x driver_y
+    # A net driven by a clock buffer gets its new buffers beside that buffer,
+    # on the net that feeds it, so that the sinks moved keep their depth in
+    # the tree. A gate's net gets them in series, behind the gate.
+    set parent ""
+    set driver_inst [[sta::sta_to_db_pin $driver] getInst]
+    set net_db [[sta::sta_to_db_pin $driver] getNet]
+    if {[string match BUF* [[$driver_inst getMaster] getName]]} {
+      set parent [[$driver_inst findITerm A] getNet]
+    }
     set points {}
     foreach pin $sinks {
       lassign [clock_pin_xy $pin] x y
@@ -70,9 +81,81 @@ proc split_clock_nets {limit reach buffer channel} {
       insert_buffer -buffer_cell $buffer -load_pins [lmap point $group {lindex $point 0}] \
         -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
         -buffer_name clock_slew_buf_$buffers -net_name clock_slew_net_$buffers
+      if {$parent ne ""} {
+        set new_net [[sta::sta_to_db_pin [lindex $group 0 0]] getNet]
+        set input ""
+        foreach term [$new_net getITerms] {
+          if {[$term isOutputSignal]} {
+            set input [[$term getInst] findITerm A]
+          }
+        }
+        if {$input eq "" || $input eq "NULL"} {
+          error "clock slew: no buffer found on [$new_net getName]"
+        }
+        $input disconnect
+        $input connect $parent
+        incr siblings
+        lappend ::clock_slew_siblings [list [lmap point $group {lindex $point 0}] [$new_net getName] [$net_db getName]]
+      }
       incr buffers
     }
   }
-  puts $channel "clock slew: $pins clock pins, [dict size $far] nets with sinks over $limit ps, $buffers buffers added"
+  puts $channel "clock slew: $pins clock pins, [dict size $far] nets with sinks over $limit ps, $buffers buffers added\
+    ($siblings beside a clock buffer)"
   return $buffers
+}
+
+# A buffer beside a clock buffer drives fewer sinks than that buffer, and its
+# sinks can come out early. Each such group whose mean clock arrival at the
+# slow corner lies more than the given margin (ps) before the mean of all
+# registers moves behind the buffer it was split from, as a series buffer.
+# The constraints must have been read again and parasitics estimated.
+proc balance_clock_siblings {margin channel} {
+  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set sum 0.0
+  set count 0
+  dict for {pin corners} $latencies {
+    if {[dict exists $corners slow]} {
+      set sum [expr {$sum + [dict get $corners slow]}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "clock slew: no register latency at the slow corner"
+  }
+  set mean [expr {$sum / $count * 1e12}]
+  set arrival [dict create]
+  dict for {pin corners} $latencies {
+    if {[dict exists $corners slow]} {
+      dict set arrival [get_full_name $pin] [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  set block [ord::get_db_block]
+  set moved 0
+  foreach sibling $::clock_slew_siblings {
+    lassign $sibling sinks new_name old_name
+    set times {}
+    foreach pin $sinks {
+      set name [get_full_name $pin]
+      if {[dict exists $arrival $name]} {
+        lappend times [dict get $arrival $name]
+      }
+    }
+    if {![llength $times]} continue
+    set group_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$group_mean < $mean - $margin} {
+      foreach term [[$block findNet $new_name] getITerms] {
+        if {[$term isOutputSignal]} {
+          set input [[$term getInst] findITerm A]
+        }
+      }
+      $input disconnect
+      $input connect [$block findNet $old_name]
+      incr moved
+      puts $channel [format "clock slew: %s, %d sinks at %.1f ps against the mean %.1f ps, moved behind its clock buffer" \
+        $new_name [llength $times] $group_mean $mean]
+    }
+  }
+  puts $channel "clock slew: [llength $::clock_slew_siblings] buffers beside a clock buffer, $moved moved behind it"
+  return $moved
 }

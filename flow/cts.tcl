@@ -123,6 +123,20 @@ detailed_placement
 read_flow_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# Run r11 put every new buffer behind the one it split, which delayed its
+# sinks by about 40 ps after the tree was balanced, and five port registers
+# behind one of them missed the port skew limit by 1.0 ps. A new buffer now
+# stands beside the clock buffer it splits, and goes behind it only where its
+# sinks would come 20 ps or more before the registers' mean arrival: on the
+# clock-tree database of the present placement this took the latest port
+# register from 79.9 to 69.9 ps after the mean on the placement estimate at
+# the slow corner (68.4 ps before any split), with the same worst clock pin.
+balance_clock_siblings 20.0 $channel
+detailed_placement
+# The clocks are set again for the buffers that moved.
+read_flow_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set worst 0.0
 foreach pin [get_pins -hierarchical */CLK] {
   set worst [expr {max($worst, [get_property $pin slew_max])}]
