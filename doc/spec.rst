@@ -1033,8 +1033,9 @@ and 1 um of bar costs 3.2 mV. We therefore:
 - put a six-cut stack on every tag bar under a strap of its net. Run r11 had
   cuts across the whole strap (8 cuts, 5.8 ohm from M4 to M9), whose M7 pads
   are 0.83 um wide, over the kit's 640 nm maximum (rule M7.W.2); six cuts make
-  0.602 um pads, read from the power-grid database of the present commit,
-  which no whole run has taken further,
+  0.602 um pads (read from run r12's power-grid database), and r12's DRC
+  group found no marker outside the rules that stock blocks break, with a
+  drop of 0.61% on the worst rail,
 - put two-cut stacks (23 ohm) on every other bar of each net over the data
   macros, about 150 a net a macro. A stack on every bar would leave M6 a third
   of its tracks across a data macro, where the memory unit's pins cross way 3.
@@ -1145,12 +1146,20 @@ The clock-tree stage (``flow/cts.tcl``) builds the tree in five steps.
   therefore stands beside that buffer, fed from the net above it, so that its
   sinks keep their depth in the tree; where its sinks then come 20 ps or more
   before the registers' mean arrival at the slow corner, it moves behind the
-  clock buffer. On the clock-tree database of run r12's placement this took
-  the latest port register from 79.9 to 69.9 ps after the mean on the
-  placement estimate (68.4 ps before any split), with the same worst clock
-  pin (40.8 ps at SS); 9 of the 22 new buffers moved behind their clock
-  buffer. How the estimate compares with the routed figure at this step has
-  not been measured.
+  clock buffer. In a trial on the clock-tree database of run r12's placement
+  (the tree and root gate as the stage builds them, with the split and this
+  step run by hand), the latest port register went from 79.9 ps (every new
+  buffer in series) to 69.9 ps after the mean on the placement estimate at
+  SS (68.4 ps before any split), with the same worst clock pin (40.8 ps at
+  SS), and 9 of the 22 new buffers moved behind their clock buffer; in r12's
+  own clock-tree stage 6 of 22 moved. After routing, r12 read 40.9 ps of
+  clock slew at TT, and port skew 61.9 ps at SS against 58.8 ps on 23 of
+  1,727 port registers, the latest a
+  micro-TLB entry register (``u_lsu.u_utlb.entry_vpn[167]``, 550.9 ps against
+  a mean of 489.0 ps). The placement estimate had read the micro-TLB's entry
+  registers as the latest port registers before any split, 67 to 68 ps after
+  the mean, so this miss lies mainly in the tree builder's balance of that
+  branch.
 - Setup is repaired with a 30 ps margin and hold with a 6 ps margin, keeping
   20 ps of setup slack.
 

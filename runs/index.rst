@@ -130,3 +130,14 @@ tool lines, the cause and the fix.
      - 0 router violations; DRC M7.W.2, 32 markers
      - 14,862.3 with macros
      - 69,474 without fill
+   * - r12
+     - 22ffa53 (RTL of fac1136), clean checkout; placement built at aeaa9b4
+     - whole ``make signoff``; sign-off run at 03fc54e (pending list only):
+       SIGNOFF OPEN, port skew the one open item
+     - +5.1 (sign-off, extracted)
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0 router violations; DRC passes
+     - 14,834.3 with macros
+     - 69,102 without fill

@@ -7,47 +7,43 @@ file through a crossbar with full bypass, and executes them in two integer pipes
 and a load/store pipe with a 16-entry micro-TLB and a 16 KB four-way data cache
 in twelve SRAM macros. It is one flat block, `iex`, on ASAP7 at 850 MHz.
 
-![routed layout, run r11](runs/r11_final.png)
+![routed layout, run r12](runs/r12_final.png)
 
 ## Targets and results
 
-The design is not signed off. The figures come from run r11, a whole
-`make signoff` from a clean checkout: the flow ran at commit 818d136 (RTL of
-fac1136; synthesis and placement were built at 7264c04, whose inputs to those
-stages are the same), and `signoff` gave SIGNOFF FAIL with 24 groups passed.
-Three groups failed: `slack` only because its three pending rows no longer
-failed, `clocks` on port skew (59.8 ps against 58.8 ps) and on its stale
-slew row, and `drc` on one rule, M7.W.2. The pending list has since been
-brought to the two real misses, and a run of `signoff run --only
-slack,clocks,drc` with it is described in the run's record. A later commit
-gives the tag macros' supply stacks six cuts for the DRC miss; no run has
-used it yet. Run names refer to
-`runs/index.rst`, where each run has its record.
+The design is not signed off: `signoff` gives SIGNOFF OPEN, with one open
+item, port skew. The figures come from run r12, a whole `make signoff` from a
+clean checkout: the flow from the clock tree to the views ran at commit
+22ffa53 (RTL of fac1136; synthesis and placement were built at aeaa9b4, whose
+inputs to those stages are the same), and the sign-off run at 03fc54e, whose
+only change is the pending list. `signoff` passed 26 groups; `clocks` is
+open on its pending row. Run names refer to `runs/index.rst`, where each run
+has its record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | met: WNS +6.8 ps at SS in func mode (sign-off, extracted), +647.3 ps in shift mode | r11 |
-| Hold and removal | 0 ps at FF, 8 ps uncertainty | met: +2.6 ps at FF, +16.4 ps at SS, in both modes (`rst_n` removal included) | r11 |
-| Port skew | 5% of the period (58.8 ps) | 59.8 ps at SS on 5 of 1,727 port registers (`u_complex.xr_rd[3]`, behind a clock-slew buffer); met in r09 | r11, r09 |
-| Clock slew | 60 ps | met: 46.1 ps at TT (87.8 ps in r09, before the leaf-net split) | r11 |
-| Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload`, r11 |
-| Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use`, r11 |
-| Size | about 50,000 instances (estimate) | 56,666 logic cells after synthesis, 69,474 instances routed without fill | r11 |
-| Starting utilization, aspect | 50%, 1.3:1 | 49.7%, core 185.76 x 142.56 um (1.303:1), die 190.08 x 146.88 um | r11 |
-| Idle standard-cell power | at most 15% of full load | 7.8% in both idle windows (1.42 mW against 18.33 mW) on the routed database | `make check-idle-power`, r11 |
-| SLVT share | at most 25% of cells | 0% | `make check-slvt-share`, r11 |
-| Static IR drop | 2% per rail | met: 0.59% (4.11 mV), worst rail | sign-off `ir`, r11 |
-| Power | measured | 45.4 mW in the workload, 36.5 mW of it in the SRAMs (Liberty and the specification's addition) | sign-off `power`, r11 |
-| Routing | no router violation | met: 0 after routing and after the ECO stage | r11 |
-| Gate-level simulation | every run on both netlists | 24 of 24 | r11 |
-| DRC | no class of error beyond a stock block's | 32 markers of M7.W.2 (M7 wider than 640 nm) in the 60 of 300 windows drawn, at the eight-cut supply stacks on the tag macros | r11 |
-| LVS, equivalence | pass | pass | r11 |
-| Coverage | 90% of lines and branches | 99.80% of lines, 98.98% of branches | r11 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20; the five survivors are listed with their reasons in the specification | r11 |
-| Four-state run | no control output unknown after reset | passes (903 samples) | `make check-four-state`, r11 |
-| Scan | full scan, 8 chains (7 clk, 1 hclk) | 7,449 flops in 8 chains, shift simulation passes | `make check-scan-shift`, r11 |
-| Clock figures | measured | `clk` insertion 450.0 to 565.8 ps at SS (skew 115.8 ps, 147.9 ps in r08), `hclk` skew 3.1 ps | `make check-clock-figures`, r11 |
-| Error counter saturation (mutant 14) | the counter stops at 0xFFFF | passes: 0xFFFF after 65,535 to 65,538 errors, 20.3 CPU s | `make check-error-saturation` at 28293ec, not part of r11 |
+| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | met: WNS +5.1 ps at SS in func mode (sign-off, extracted), +645.3 ps in shift mode | r12 |
+| Hold and removal | 0 ps at FF, 8 ps uncertainty | met: +4.5 ps at FF, +12.0 ps at TT, +19.0 ps at SS, in both modes | r12 |
+| Port skew | 5% of the period (58.8 ps) | 61.9 ps at SS on 23 of 1,727 port registers (latest `u_lsu.u_utlb.entry_vpn[167]`); met at TT (45.1 ps) and FF (43.1 ps) | r12 |
+| Clock slew | 60 ps | met: 40.9 ps at TT | r12 |
+| Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload`, r12 |
+| Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use`, r12 |
+| Size | about 50,000 instances (estimate) | 56,666 logic cells after synthesis, 69,102 instances routed without fill | r12 |
+| Starting utilization, aspect | 50%, 1.3:1 | 49.7%, core 185.76 x 142.56 um (1.303:1), die 190.08 x 146.88 um; 56.0% after routing | r12 |
+| Idle standard-cell power | at most 15% of full load | 7.8% in both idle windows (1.44 mW against 18.33 mW) on the routed database | `make check-idle-power`, r12 |
+| SLVT share | at most 25% of cells | 0% | `make check-slvt-share`, r12 |
+| Static IR drop | 2% per rail | met: 0.61% (4.28 mV), worst rail | sign-off `ir`, r12 |
+| Power | measured | 45.4 mW in the workload, 36.5 mW of it in the SRAMs (Liberty and the specification's addition) | sign-off `power`, r12 |
+| Routing | no router violation | met: 0 after routing and after the ECO stage | r12 |
+| Gate-level simulation | every run on both netlists | 24 of 24 | r12 |
+| DRC | no class of error beyond a stock block's | met in the 60 of 300 windows drawn (r11's M7.W.2 markers gone with six-cut tag stacks) | r12 |
+| LVS, equivalence | pass | pass | r12 |
+| Coverage | 90% of lines and branches | 99.80% of lines, 98.98% of branches | r12 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20; the five survivors are listed with their reasons in the specification | r12 |
+| Four-state run | no control output unknown after reset | passes (903 samples) | `make check-four-state`, r12 |
+| Scan | full scan, 8 chains (7 clk, 1 hclk) | 7,449 flops in 8 chains, shift simulation passes | `make check-scan-shift`, r12 |
+| Clock figures | measured | `clk` insertion 469.4 to 585.7 ps at SS (skew 116.2 ps), 245.5 to 321.0 ps at FF; `hclk` skew 3.4 ps | `make check-clock-figures`, r12 |
+| Error counter saturation (mutant 14) | the counter stops at 0xFFFF | passes: 0xFFFF after 65,536 errors, 33.7 CPU s | `make check-error-saturation`, r12 |
 
 ## RTL freeze
 
@@ -70,33 +66,29 @@ Closed:
 - the constraints for `func` and `shift`, and the flow from RTL to GDS and
   hand-off views, with a content stamp for each stage and an ECO stage on the
   routed database
-- whole `make signoff` runs from a clean checkout (r08, r11), with every group
-  of `signoff` and every own check run to a verdict
-- setup, hold and removal in both modes at every corner, clock slew, static
-  drop, routing, gate-level simulation, LVS and equivalence (r11)
+- whole `make signoff` runs from a clean checkout (r08, r11, r12), with every
+  group of `signoff` and every own check run to a verdict
+- setup, hold and removal in both modes at every corner, clock slew, DRC,
+  static drop, routing, gate-level simulation, LVS and equivalence (r12)
 - the own checks (four-state run, SLVT share, idle power, clock figures, scan
   shift, error counter saturation), each shown to fail on a broken input
 
 Open (each sign-off miss stands on `signoff/pending` with its figure):
 
-- DRC rule M7.W.2: the M4-to-M9 supply stacks on the tag macros' bars take
-  eight cuts at 0.114 um across the 0.95 um M9 strap, which makes their M7
-  pads 0.83 um wide against a 640 nm maximum (32 markers in the 60 windows
-  drawn in r11, all over tag macros 1 and 2). The data macros' two-cut stacks
-  make 0.146 um pads. Run r08, on the earlier grid, had none. The power-grid
-  stage now puts six cuts in a tag stack (0.602 um pads, read from its
-  database), but no run has yet taken that grid through routing and
-  sign-off.
-- port skew, 59.8 ps against 58.8 ps on 5 of 1,727 port registers in r11: the
-  clock-slew split puts a BUFx8 ahead of registers such as
-  `u_complex.xr_rd[3]` after the tree has been balanced, so they are clocked
-  about 40 ps later than their neighbours. The split belongs in the tree
-  builder's clustering, or its buffers' delay must be balanced.
+- port skew at SS, 61.9 ps against 58.8 ps on 23 of 1,727 port registers in
+  r12, the latest a micro-TLB entry register. These registers come late out
+  of the tree builder itself: the placement estimate read them 67 to 68 ps
+  after the mean before any clock-slew split. The clock-slew buffers now
+  stand beside the buffer they split (r11's miss lay behind one placed in
+  series); which of the 23 registers, if any, lie behind a clock-slew buffer
+  was not read. The fix for the micro-TLB branch (its leaf buffers in
+  the clock-tree stage, or a scripted ECO on the routed database) has not
+  been made or run.
 - the mutant check still counts mutant 14 (error counter saturation) as a
-  survivor, since its run takes 20 CPU seconds against the check's 12; the
-  own check `make check-error-saturation` shows the case. The bench answers a
-  redirect only four cycles after it leaves.
-- CI takes about 43 minutes, most of it global placement.
+  survivor, since its run takes about 34 CPU seconds against the check's 12;
+  the own check `make check-error-saturation` shows the case. The bench
+  answers a redirect only four cycles after it leaves.
+- CI takes 40 to 50 minutes, most of it global placement.
 
 ## Use
 
@@ -117,4 +109,4 @@ Python 3, with ASAP7 and the OpenROAD-flow-scripts platform files under
 
 `build/` holds every generated file and may be a link to a cache folder.
 `runs/signoff.csv` is written by `signoff run --record` in `make signoff`; the
-committed copy comes from run r11.
+committed copy comes from run r12.
