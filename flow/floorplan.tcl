@@ -24,9 +24,12 @@ set abc_buffers [llength [get_cells -filter "ref_name =~ BUFx*"]]
 remove_buffers
 
 # CORE SIZE
-# Standard cells and macros fill half the core, which is 1.3 times as wide as high.
-set utilization 0.50
-set aspect 1.3
+# The outline is frozen with the RTL. The specification derives it from the
+# synthesized area at 50% starting utilization and a 1.3:1 ratio, on a 2.16 um
+# step that rows, M4 tracks and macro pins share.
+set core_width 185.76
+set core_height 142.56
+set margin 2.16
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -38,14 +41,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
-# Height in whole rows and width in whole sites, both on a 2.16 um step so that
-# rows, M4 tracks and macro pins share one grid.
-set step 2.16
-set core_height [expr {$step * round(sqrt($core_area / $aspect) / $step)}]
-set core_width [expr {$step * round($core_area / $core_height / $step)}]
-set margin 2.16
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
@@ -74,7 +70,7 @@ puts $channel [format "standard cells  %10.1f um2 (%d ABC buffers removed)" $cel
 puts $channel [format "macros          %10.1f um2" $macro_area]
 puts $channel [format "core            %10.1f um2, %.2f x %.2f um" [expr {$core_width * $core_height}] $core_width $core_height]
 puts $channel [format "die             %.2f x %.2f um" [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
-puts $channel [format "utilization     %10.1f %%" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $channel [format "utilization     %10.1f %% at the start" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $channel
 
 write_db $build/2_floorplan.odb

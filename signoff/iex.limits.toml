@@ -65,3 +65,8 @@ min = 2.4
 [[goal]]
 figure = "bench_max_load_to_use_cycles"
 max = 5
+
+[[goal]]
+figure = "die_area_um2"
+min = 27640
+max = 27920
