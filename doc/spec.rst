@@ -808,8 +808,10 @@ cells and macros fill 50% of it at the start. Height and width are rounded to a
 macro pins share one grid. The rounding keeps the area and puts the ratio within
 about 2% of 1.3. The cell area is the synthesized area without ABC's buffers,
 from the synthesis of the frozen RTL (commit fac1136, runs r07 and r08), and
-every size below follows from the table's first two rows. The floorplan script
-derives the same figures from the netlist at each run. The first synthesis at
+every size below follows from the table's first two rows. The outline is a
+hand-off figure from the freeze on: the floorplan stage holds the core and die
+below as fixed figures and reports the starting utilization that they give
+for each synthesis. The first synthesis at
 ``QUEUE_DEPTH`` 6 (run r03) gave 7,089 um\ :sup:`2` and a core 2.16 um
 narrower.
 
@@ -987,7 +989,7 @@ Routing layers
 --------------
 
 Signals route on M2 to M7 over the cells' M1 pins, and over the macros on M5 to
-M7. M9 carries the power grid and M8 is left empty.
+M7. M8 and M9 carry the power grid.
 
 Power grid
 ----------
@@ -995,9 +997,18 @@ Power grid
 The standard-cell rails run on M1 and M2 along the rows. Vertical M9 straps of
 0.95 um, VSS and VDD alternating every 1.45 um, run across the whole core, so
 each net has a strap every 2.9 um and about a third of the layer, the most that
-M9's 0.5 um spacing allows at this width. M8 runs parallel to the rails and to
-the SRAMs' M4 supply bars, so a strap there would cut off the other net's
-stacks beneath it. The SoC lands on every M9 strap, so M8 stays empty.
+M9's 0.5 um spacing allows at this width.
+
+Horizontal M8 straps tie the M9 straps of each net together, a VDD and a VSS
+strap every 5.4 um. M8 runs parallel to the rails, so a wide strap would cut
+off the other net's stacks on every rail beneath it for the whole row. Each
+M8 strap therefore lies exactly over a rail of its own net and is 0.288 um
+wide. The rail's own stacks join it under every M9 strap of the net, and the
+other net's stack pads on the rails 0.27 um to either side keep 0.106 um from
+it. pdngen leaves every rail within half a micron of an M8 strap without
+stacks (PDN-0178), so the flow draws the M8 straps over the finished grid.
+They stop 0.5 um short of the SRAMs, whose bars of the two nets alternate
+every 0.384 um.
 
 .. list-table:: Straps (core coordinates, frozen RTL)
    :header-rows: 1
@@ -1008,6 +1019,11 @@ stacks beneath it. The SoC lands on every M9 strap, so M8 stays empty.
      - Extent
      - VSS centres
      - VDD centres
+   * - M8
+     - 0.288 um
+     - Core, 0.5 um clear of the SRAMs
+     - y = 1.08 + 5.4 *k*
+     - y = 0.27 + 5.4 *k*
    * - M9
      - 0.95 um
      - Whole core
