@@ -7,7 +7,7 @@ STAMPS = $(BUILD)/stamps
 LOGS = $(BUILD)/logs
 REPORTS = $(BUILD)/reports
 
-export FLOW_HOME NUM_CORES BUILD LOGS REPORTS
+export FLOW_HOME NUM_CORES BUILD LOGS REPORTS PLACE_MODE
 export TMPDIR = /tmp
 
 design = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print($(1))')
@@ -17,6 +17,7 @@ CLOCK_PERIOD_PS := $(call design,round(d["clocks"][0]["period_ns"] * 1000))
 
 FLOW_SDC = constraints/iex_func.sdc
 ROUTE_THREADS ?= 8
+PLACE_MODE ?= full
 
 .PHONY: all setup synth floorplan pdn scan place cts route eco final gds image signoff views ir ci ci-flow ci-function checks \
         check-floorplan check-withdrawn check-unconstrained check-unmatched check-illegal-macro \
@@ -102,7 +103,7 @@ scan: $(BUILD)/2_scan.odb
 # Global placement, scan chains stitched by the placed flops, then repair and
 # detailed placement.
 $(STAMPS)/place_global: $(BUILD)/2_scan.odb FORCE
-	$(call stamp,build/platform/setup.done flow/place.tcl flow/pins.tcl flow/corners.tcl flow/dont_use.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
+	$(call stamp,build/platform/setup.done flow/place.tcl flow/pins.tcl flow/corners.tcl flow/dont_use.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS) $(PLACE_MODE))
 
 $(BUILD)/3_1_place_global.odb: $(STAMPS)/place_global
 	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/2_scan.odb OUTPUT_DB=$@ openroad -exit -no_init flow/place.tcl,3_1_place_global)
@@ -114,7 +115,7 @@ $(BUILD)/3_2_scan_stitch.odb: $(STAMPS)/stitch
 	$(call run,env INPUT_DB=$(BUILD)/3_1_place_global.odb OUTPUT_DB=$@ openroad -exit -no_init flow/scan_stitch.tcl,3_2_scan_stitch)
 
 $(STAMPS)/place: $(BUILD)/3_2_scan_stitch.odb FORCE
-	$(call stamp,build/platform/setup.done flow/detail_place.tcl flow/corners.tcl flow/dont_use.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
+	$(call stamp,build/platform/setup.done flow/detail_place.tcl flow/corners.tcl flow/dont_use.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS) $(PLACE_MODE))
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/3_2_scan_stitch.odb OUTPUT_DB=$@ openroad -exit -no_init flow/detail_place.tcl,3_place)
@@ -206,8 +207,11 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.odb
 image: $(BUILD)/3_place.png
 
 # CI
-# The flow through placement, held to the floorplan and scan targets.
+# The flow through a quick placement, without timing or routability, held to
+# the floorplan and scan targets.
 SCAN_CHAINS = 8
+
+ci ci-flow: PLACE_MODE = quick
 
 check-floorplan: $(BUILD)/3_place.odb
 	$(call run,env FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$< SCAN_CHAINS=$(SCAN_CHAINS) \

@@ -63,4 +63,6 @@ close $channel
 
 # ROUTING ESTIMATE
 # A global route of the placed design, for its overflow only; it is not kept.
-global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose
+if {$::env(PLACE_MODE) ne "quick"} {
+  global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose
+}

@@ -44,6 +44,12 @@ foreach {name edge patterns} $interfaces {
 place_interfaces $centres
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $density
+# The quick placement serves CI's floorplan, scan and constraint checks, and
+# leaves timing and routability to the full one.
+if {$::env(PLACE_MODE) eq "quick"} {
+  global_placement -density $density
+} else {
+  global_placement -timing_driven -routability_driven -density $density
+}
 
 write_db $::env(OUTPUT_DB)
