@@ -182,10 +182,10 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/stream_gds.py
 	  -rd lefs="$(STD_LEFS)" -rd gds_files="$(STD_GDS)" -rd macros="$(MACROS)" -r flow/stream_gds.py,6_final_gds)
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.odb scripts/layout_image.py
-	$(call run,klayout -zz -rd def_file=$(BUILD)/6_final.def -rd image=$@ -rd levels=1 -rd lefs="$(STD_LEFS)" \
+	$(call run,klayout -zz -rd def_file=$(BUILD)/6_final.def -rd image=$@ -rd lefs="$(STD_LEFS)" \
 	  -r scripts/layout_image.py,6_final_image)
 
-gds: $(BUILD)/6_final.gds $(BUILD)/6_final.png
+gds: $(BUILD)/6_final.gds $(BUILD)/6_final.png $(BUILD)/3_place.png
 
 # POWER GRID DROP
 $(STAMPS)/ir: $(BUILD)/3_place.odb FORCE
@@ -200,7 +200,7 @@ ir: $(REPORTS)/ir_VDD.csv
 STD_LEFS = asap7_tech_1x_201209.lef $(foreach flavour,$(VT_LIST),asap7sc7p5t_28_$(flavour:VT=)_1x_220121a.lef) \
   $(addsuffix .lef,$(MACROS))
 
-$(BUILD)/3_place.png: $(BUILD)/3_place.odb
+$(BUILD)/3_place.png: $(BUILD)/3_place.odb scripts/layout_image.py
 	$(call run,klayout -zz -rd def_file=$(BUILD)/3_place.def -rd image=$@ -rd lefs="$(STD_LEFS)" \
 	  -r scripts/layout_image.py,3_place_image)
 
