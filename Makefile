@@ -301,7 +301,7 @@ signoff: gds views
 # cells, so that no corner borrows another's figures and no arc counts the
 # clock port's driver.
 VIEWS = $(BUILD)/views
-VIEW_CORNERS = slow fast
+VIEW_CORNERS = slow typical fast
 
 $(VIEWS)/$(TOP)_func.sdc: $(FLOW_SDC)
 	@mkdir -p $(@D)

@@ -2,9 +2,10 @@ set libraries build/platform/asap7/lib/NLDM
 source build/platform/asap7/liberty_suppressions.tcl
 
 # CORNERS
-# Slow for setup, fast for hold. The SRAMs have one view, read at both. A view
-# of the block is written with one corner alone (TIMING_CORNERS).
-set processes {slow SS fast FF}
+# Slow for setup, fast for hold, typical for the views only. The SRAMs have one
+# view, read at each. A view of the block is written with one corner alone
+# (TIMING_CORNERS).
+set processes {slow SS typical TT fast FF}
 set timing_corners [expr {[info exists ::env(TIMING_CORNERS)] ? $::env(TIMING_CORNERS) : "slow fast"}]
 define_corners {*}$timing_corners
 foreach corner $timing_corners {
