@@ -124,7 +124,7 @@ place: $(BUILD)/3_place.odb
 
 # CLOCK TREE
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	$(call stamp,build/platform/setup.done flow/cts.tcl flow/clock_slew.tcl flow/corners.tcl flow/dont_use.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
+	$(call stamp,build/platform/setup.done flow/cts.tcl flow/clock_slew.tcl flow/clock_balance.tcl flow/corners.tcl flow/dont_use.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/3_place.odb OUTPUT_DB=$@ openroad -exit -no_init flow/cts.tcl,4_cts)

@@ -107,7 +107,20 @@ foreach gate $root_gates {
   }
 }
 detailed_placement
+
+# LATE BRANCHES
+# On run r12's placement, four rounds at a 15 ps margin moved 22 branches and
+# took the micro-TLB's entry registers from 69.4 to 38.7 ps after the mean,
+# and the latest port register to 56.8 ps (placement estimate, slow corner,
+# after the clock-slew split). A 25 ps margin left a clock pin at 94.9 ps of
+# slew.
+source flow/clock_balance.tcl
+read_flow_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set channel [open $reports/cts_clock_balance.txt w]
+trim_late_branches 15.0 4 $channel
+close $channel
 
 # CLOCK SLEW
 # The placement estimate read within 10 ps of the routed slow corner on the
