@@ -1139,7 +1139,7 @@ Crossings between ``clk`` and ``hclk`` are bounded by a maximum delay of one
 Clock tree
 ----------
 
-The clock-tree stage (``flow/cts.tcl``) builds the tree in five steps.
+The clock-tree stage (``flow/cts.tcl``) builds the tree in six steps.
 
 - Each clock gate moves to the centre of what it drives and is sized for its
   load (ICGx1 to ICGx5); gates that drive other gates move last.
@@ -1148,34 +1148,32 @@ The clock-tree stage (``flow/cts.tcl``) builds the tree in five steps.
   hangs on the register tree.
 - The execute cluster's root gate goes back beside its enable driver, behind
   one BUFx4 that delays the cluster by about 30 ps.
+- Late branches move ahead of their delay buffer (``flow/clock_balance.tcl``).
+  The tree builder balances each gate's subtree against the free registers
+  with chains of BUFx12 delay buffers ahead of the gate, and overshoots. In
+  run r12 the micro-TLB's entry gates sat behind eleven of them, and their
+  registers came 58 to 62 ps after the registers' mean at SS after routing,
+  the 23 port registers over the 58.8 ps port skew limit. A branch below a
+  delay buffer whose registers all come more than 15 ps after the mean on the
+  placement estimate at SS moves to that buffer's input, which takes the
+  buffer out of that branch's path only. Four rounds run, topmost branches
+  first, with the latencies measured again after each. On r12's placement
+  this moved 22 branches and took the entry registers from 69.4 to 38.7 ps
+  after the mean, and the latest port register from 69.4 to 56.8 ps, on the
+  estimate after the clock-slew split. A 25 ps margin left a clock pin with
+  94.9 ps of slew.
 - Leaf nets whose sinks have a clock slew over 45 ps on the placement
   estimate at the slow corner are split by distance: each group of such sinks
   within a 24 um square gets a BUFx8 at its centre (``flow/clock_slew.tcl``).
   Run r09, without this step, read 87.8 ps at TT on 34 clock pins after
-  routing, on leaf nets of 50 to 135 um behind BUFx12 drivers, against the
-  60 ps limit; on its clock-tree database the estimate named the same pins
-  within 10 ps of the routed slow corner, and the routed slow corner read 4 to
-  36% over TT. Run r11, with the step (20 buffers on 14 nets), read 46.1 ps at
-  TT, but the buffers came after the tree was balanced, each behind the
-  buffer it split, and five port registers behind one of them missed the
-  port skew limit by 1.0 ps. A new buffer on a net that a clock buffer drives
-  therefore stands beside that buffer, fed from the net above it, so that its
-  sinks keep their depth in the tree; where its sinks then come 20 ps or more
-  before the registers' mean arrival at the slow corner, it moves behind the
-  clock buffer. In a trial on the clock-tree database of run r12's placement
-  (the tree and root gate as the stage builds them, with the split and this
-  step run by hand), the latest port register went from 79.9 ps (every new
-  buffer in series) to 69.9 ps after the mean on the placement estimate at
-  SS (68.4 ps before any split), with the same worst clock pin (40.8 ps at
-  SS), and 9 of the 22 new buffers moved behind their clock buffer; in r12's
-  own clock-tree stage 6 of 22 moved. After routing, r12 read 40.9 ps of
-  clock slew at TT, and port skew 61.9 ps at SS against 58.8 ps on 23 of
-  1,727 port registers, the latest a
-  micro-TLB entry register (``u_lsu.u_utlb.entry_vpn[167]``, 550.9 ps against
-  a mean of 489.0 ps). The placement estimate had read the micro-TLB's entry
-  registers as the latest port registers before any split, 67 to 68 ps after
-  the mean, so this miss lies mainly in the tree builder's balance of that
-  branch.
+  routing, against the 60 ps limit. Run r11 put each new buffer behind the
+  buffer it split, after the tree was balanced, and five port registers
+  behind one of them missed the port skew limit by 1.0 ps. A new buffer on a
+  net that a clock buffer drives therefore stands beside that buffer, fed
+  from the net above it, so that its sinks keep their depth in the tree.
+  Where its sinks then come 20 ps or more before the registers' mean arrival
+  at the slow corner, it moves behind the clock buffer. Run r12 read 40.9 ps
+  of clock slew at TT after routing.
 - Setup is repaired with a 30 ps margin and hold with a 6 ps margin, keeping
   20 ps of setup slack.
 

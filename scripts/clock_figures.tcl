@@ -101,3 +101,43 @@ foreach clock {clk hclk} {
     puts "FIGURE ${clock}_skew_${corner}_ps [format %.1f [expr {$most - $least}]]"
   }
 }
+
+# CLOCK PATHS
+# Each level from the port to the latest and the earliest register of clk,
+# with the arrival at its output.
+proc clock_path {pin arrival} {
+  set levels {}
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set levels [linsert $levels 0 [format "%s (%s) %.1f" [get_full_name $cell] [get_property $cell ref_name] \
+      [get_property $driver $arrival]]]
+    set pin ""
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] in {A CLK}} {
+        set pin $input
+      }
+    }
+    if {$pin eq ""} {
+      fail "clock path stops at [get_full_name $cell]"
+    }
+  }
+  return $levels
+}
+if {!$dry_run} {
+  set ranked {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_memory]} {
+      lappend ranked [list [get_property $pin $arrival] $pin]
+    }
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  foreach {label entry} [list latest [lindex $ranked end] earliest [lindex $ranked 0]] {
+    lassign $entry value pin
+    puts "clock_figures: clk path at $corner to the $label register, [get_full_name $pin] at [format %.1f $value] ps:"
+    foreach level [clock_path $pin $arrival] {
+      puts "  $level"
+    }
+  }
+}
