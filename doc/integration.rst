@@ -3,122 +3,469 @@ Integration notes
 =================
 
 ``iex`` is the integer issue-and-execute slice of one core, delivered as a
-hardened flat block on ASAP7. Each of the six cores of the application
-processor has one. These notes list what the chip needs to provide and what it
-gets. Port behaviour is in the Interface document and figures are in the
-Specification.
+hardened flat block on ASAP7 at 850 MHz. The application processor places six
+of them, one in each core. These notes give what the chip provides at the
+slice's boundary and what it gets there. Port behaviour is specified in the
+Interface document.
+
+Measured figures come from run r12, the latest routed run, and each names it.
+The power grid and clock tree scripts have changed since r12 (the M8 straps
+below), so each figure holds for r12 until a later run replaces it.
+
+Outline and pins
+================
+
+The die is 190.08 x 146.88 um with the core 2.16 um inside each edge. The LEF
+obstructs M1 to M9 over the whole outline, so the chip routes nothing over the
+slice below the Pad layer. Every pin is 0.024 x 0.084 um, at least 0.192 um
+from the next and 5 um or more from a corner. Positions are along the edge from
+the die's lower-left corner, as read in r12's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 8 8 38
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Run (r12)
+   * - North
+     - ``rdr_``, then ``dec_``
+     - 357
+     - M5
+     - x = 23.68 to 92.03 um
+   * - East
+     - ``mem_``
+     - 388
+     - M4
+     - y = 5.05 to 79.36 um
+   * - West
+     - ``cpx_``
+     - 213
+     - M4
+     - y = 74.56 to 115.26 um
+   * - South
+     - ``scan_``, the clocks and resets, ``ahb_``
+     - 104
+     - M5
+     - x = 84.54 to 87.80 um (scan), 124.09 to 124.67 um (clocks and
+       resets), 146.36 to 161.92 um (AHB)
+
+Each run is centred over the cells on its ports after a first placement, so a
+new placement can move it. The edges and layers are fixed by the floorplan.
 
 Clocks
 ======
 
-- ``clk`` is the core clock at 850 MHz. The slice's port budgets count from the
-  mean clock arrival at its registers, so the chip's clock tree should deliver
-  ``clk`` to the slice with the insertion delay that the delivered Liberty view
-  states, balanced against the neighbouring units' registers.
-- ``hclk`` is the AHB fabric clock at 400 MHz, asynchronous to ``clk``. Every
-  crossing between the two is inside the slice.
-- In scan shift both clocks run at 100 MHz.
+- ``clk`` is the core clock at 850 MHz and ``hclk`` the AHB fabric clock at
+  400 MHz, asynchronous to ``clk``. Every crossing between them is inside the
+  slice.
+- In scan shift both clocks run at 100 MHz under the same names.
 - No clock is divided or generated inside the slice.
+- In r12 the four pins of the south run are ``clk`` at x = 124.09 um,
+  ``rst_n`` at 124.28 um, ``hclk`` at 124.48 um and ``hresetn`` at
+  124.67 um, all on M5. ``clk`` loads its driver with 15.4 fF in the slow
+  Liberty view and 15.9 fF in the fast one, ``hclk`` with 3.8 and 4.0 fF.
 
-Resets
-======
+The port budgets count from the mean arrival of the clock at the slice's
+registers. The chip's tree must therefore bring that mean level with the
+neighbouring units' port registers. The table gives the mean from the pin,
+read in OpenSTA sessions on r12's final database with the sign-off parasitics
+(midway between the early and late arrival, SRAMs left out). Sign-off's own
+figure counts from the clock source through the ``BUFx4_ASAP7_75t_R`` that it
+puts on the pin. The Liberty views give the earliest and latest register from
+the pin, without a driver and, as read, without the 5% derate.
 
-- ``rst_n`` is the core reset, active low. It can be asserted at any time, and
-  the slice releases it synchronously through its own synchronizer. The decode,
-  memory and complex units of the same core must share it, so that no answer
-  to a request sent before a reset arrives after it.
-- ``hresetn`` is the AHB reset, active low and synchronous to ``hclk``, as
-  AHB-Lite requires. It can be asserted without ``rst_n``.
-- Either reset alone is safe in mid-traffic. Register accesses get ERROR while
-  the core domain is in reset, and the configuration registers keep their
-  values through an AHB reset.
+.. list-table:: Clock insertion, run r12
+   :header-rows: 1
+   :widths: 14 12 24 24 26
+
+   * - Clock
+     - Corner
+     - Mean from the pin
+     - Sign-off mean (from the source)
+     - Liberty, earliest to latest
+   * - ``clk``
+     - SS
+     - 457.3 ps
+     - 489.0 ps
+     - 401.6 to 522.1 ps
+   * - ``clk``
+     - TT
+     - 342.7 ps
+     - 363.9 ps
+     - no typical view in r12
+   * - ``clk``
+     - FF
+     - 277.5 ps
+     - 294.1 ps
+     - 237.6 to 335.3 ps
+   * - ``hclk``
+     - SS
+     - 56.8 ps
+     - 65.6 ps
+     - 49.1 to 54.4 ps
+   * - ``hclk``
+     - TT
+     - 41.8 ps
+     - 47.8 ps
+     - no typical view in r12
+   * - ``hclk``
+     - FF
+     - 33.3 ps
+     - 38.1 ps
+     - 30.8 to 34.1 ps
+
+The port registers must lie within 5% of the period (58.8 ps) of the mean. In
+r12 this holds at TT (45.1 ps) and FF (43.1 ps) but not at SS, where 23 of the
+1,727 ``clk`` port registers lie more than 58.8 ps from the mean. They are
+micro-TLB entry registers, which the ``mem_tlb_refill_`` inputs load, the
+latest (``u_lsu.u_utlb.entry_vpn[167]``) 61.9 ps after the mean. This was
+r12's one open sign-off item. The clock-tree stage has since been changed for
+it, and no routed run has measured the change yet.
 
 Port timing
 ===========
 
-Every interface is registered on both sides. The port budgets of the
-Specification are the delays outside the slice for ``func`` and ``shift``,
-counted from the mean clock arrival at the slice's registers, with minimum
-delays of 0 ps. Inputs are characterized with a ``BUFx4_ASAP7_75t_R`` driver
-and outputs with a 10 fF load, which suits a neighbouring unit that registers
-the signal within about 50 um of the boundary. A neighbour whose register is
-further away needs a repeater on its side.
-
-Pins
-====
+Every interface is registered on both sides. The budgets are the delays
+outside the slice, counted from the mean clock arrival at its registers, and
+every minimum delay is 0 ps. The table adds the worst sign-off slack of r12 at
+the port, setup at SS and hold at FF, in ``func``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 35 50
+   :widths: 27 10 13 12 19 19
 
-   * - Edge
-     - Ports
-     - Layer and placement
-   * - North
-     - ``dec_``, ``rdr_``
-     - M5, over the queue in the west half of the edge
-   * - East
-     - ``mem_``
-     - M4, spread over the middle of the edge
-   * - West
-     - ``cpx_``
-     - M4, over the complex dispatch and return registers
-   * - South
-     - ``ahb_``, ``scan_``, ``clk``, ``rst_n``, ``hclk``, ``hresetn``
-     - M5, ``clk`` at the middle of the edge
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+     - Setup at SS (r12)
+     - Hold at FF (r12)
+   * - ``dec_valid``, ``dec_op`` in
+     - ``clk``
+     - 530 ps
+     - 4,510 ps
+     - +186.6 ps
+     - +5.2 ps
+   * - ``dec_ready`` out
+     - ``clk``
+     - 530 ps
+     - 4,510 ps
+     - +246.5 ps
+     - +90.6 ps
+   * - ``rdr_*`` out
+     - ``clk``
+     - 640 ps
+     - 5,440 ps
+     - +276.9 ps
+     - +53.6 ps
+   * - ``mem_*`` in
+     - ``clk``
+     - 470 ps
+     - 4,000 ps
+     - +53.4 ps
+     - +4.5 ps
+   * - ``mem_*`` out
+     - ``clk``
+     - 590 ps
+     - 5,020 ps
+     - +125.4 ps
+     - +58.6 ps
+   * - ``cpx_*`` in
+     - ``clk``
+     - 590 ps
+     - 5,020 ps
+     - +72.0 ps
+     - +6.2 ps
+   * - ``cpx_*`` out
+     - ``clk``
+     - 590 ps
+     - 5,020 ps
+     - +162.1 ps
+     - +64.5 ps
+   * - ``ahb_*`` in, ``hresetn``
+     - ``hclk``
+     - 1,000 ps
+     - 4,000 ps
+     - +957.4 ps
+     - +11.2 ps
+   * - ``ahb_*`` out
+     - ``hclk``
+     - 1,000 ps
+     - 4,000 ps
+     - +1,288.7 ps
+     - +53.9 ps
+   * - ``scan_in``, ``scan_out``, chains 0 to 6
+     - ``clk``
+     - 590 ps
+     - 5,000 ps
+     - +259.0 ps
+     - +7.3 ps
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``hclk``
+     - 1,000 ps
+     - 5,000 ps
+     - +1,229.4 ps
+     - +7.8 ps
+   * - ``scan_en``, ``scan_mode``
+     - ``clk`` (``scan_en`` also ``hclk``)
+     - held at 0
+     - 5,000 ps
+     -
+     -
+   * - ``rst_n``
+     - ``clk``
+     - 1,176 ps bound
+     - 5,000 ps
+     - recovery +498.2 ps
+     - removal +12.2 ps
 
-Pin coordinates are those of the delivered LEF.
+Input hold at FF has 4.5 to 11.2 ps of margin in r12. A neighbour's clock may
+therefore lead the slice's mean arrival by no more than the neighbour's own
+clock-to-output and wire delay.
+
+Drivers and loads
+-----------------
+
+Sign-off drives every input with a ``BUFx4_ASAP7_75t_R`` at the pin and loads
+every output with 10 fF. The load is 50 um of M4 or M5 wire at 0.17 fF/um
+(8.7 fF) and one register or buffer input (about 0.5 fF), rounded up.
+
+- A neighbour whose port register lies more than about 50 um of wire from the
+  pin needs a repeater on its side, within that distance of the pin.
+- An input must be driven at the pin at least as strongly as by a BUFx4.
+  Input pins load their driver with 0.7 to 6.9 fF in r12 (the largest on
+  ``mem_fill_data``), and ``scan_mode`` with 22 fF.
+- Every output other than the constant ones leaves the slice from a BUFx2,
+  and every input that is read meets a buffer first (r12).
+- ``ahb_hrdata[31:16]`` and ``rdr_target[1:0]`` are constant 0 and share one
+  tie cell. ``ahb_htrans[0]`` and ``ahb_hwdata[31:3]`` are not read.
 
 Power
 =====
 
-- The slice has one supply pair, VDD and VSS, on M8 and M9 straps. M8 and M9
-  carry no signals, so the chip may route its own grid above M9 freely.
-- The chip's grid must land on the slice's M9 straps at the feed points of the
-  Specification, given relative to the core's lower-left corner. The slice
-  meets its static drop limit of 2% per rail only when fed there.
-- The slice's 2% is its own share. The chip's grid above M9 has a separate
-  share, since the drops add.
+The slice has one supply pair, VDD and VSS. Its pins are the M9 straps.
 
-Views delivered
-===============
-
-``make`` builds every view from the repository.
-
-.. list-table::
+.. list-table:: Straps of the slice (core coordinates)
    :header-rows: 1
-   :widths: 25 75
+   :widths: 10 16 34 40
 
-   * - View
-     - Contents
-   * - GDS
-     - The routed slice, with the macros' and cells' layouts merged
-   * - LEF
-     - Abstract with pins, obstructions up to M7 and the M8 and M9 supply
-       straps
-   * - Liberty
-     - Slow, typical and fast views, each written in a session with only its
-       own corner loaded, and without a driving cell on the clock ports
-   * - Netlist
-     - The final scan-stitched netlist
-   * - SPEF
-     - Parasitics of the routed slice at each corner
-   * - SDC
-     - Constraints for ``func`` and ``shift``
+   * - Layer
+     - Width
+     - Place
+     - Note
+   * - M1, M2
+     - 0.018 um
+     - Cell rails along the rows
+     -
+   * - M8
+     - 0.288 um
+     - Horizontal over a cell rail of their own net, VDD at
+       y = 0.27 + 5.4 *k* and VSS at y = 1.08 + 5.4 *k*, stopping 0.5 um
+       short of the SRAMs
+     - In the present grid script, and not pins. Run r12 was built without
+       them, so its drop figure is that of the M9 grid alone.
+   * - M9
+     - 0.95 um
+     - Vertical over the whole core, VSS at x = 0.945 + 2.9 *k* and VDD at
+       x = 2.395 + 2.9 *k*, 64 of each net
+     - The pins. Each net has a strap every 2.9 um, and the nets alternate
+       every 1.45 um.
 
-The SRAMs have only a typical view, so every timing and power figure that
-passes through them is an estimate.
+The chip feeds the slice from horizontal straps on the Pad layer, above M9.
+The slice's drop figure assumes these straps, with an ideal supply at each
+landing.
+
+- Rows at y = 6 + 24 *j* um carry VDD and rows at y = 18 + 24 *j* um carry
+  VSS (*j* = 0 to 5), from the core's lower edge (y = 2.16 um on the die). The
+  nets alternate every 12 um, and each net repeats every 24 um.
+- Each strap is at least 0.95 um wide, centred on its row, and runs across
+  the whole core width.
+- Each strap lands by V9 vias on every M9 strap of its own net that it
+  crosses, 64 landings a row and 384 a net. The analysis takes each landing
+  as the 0.95 x 0.95 um square where the two straps cross.
+
+The static drop limit of 2% per rail is the slice's own share, from the
+landings down. Run r12 uses 0.61% of it on VDD (4.28 mV, at the way 1 tag
+macro) and 0.48% on VSS (3.37 mV), with the workload's power at TT and 0.7 V.
+The drop in the chip's grid, its vias to M9 included, has a separate share,
+since the two add. The drop rests on the SRAMs' stated power and is an
+estimate.
+
+.. list-table:: Power, run r12
+   :header-rows: 1
+   :widths: 40 60
+
+   * - State
+     - Power
+   * - Workload (``test=workload``, TT)
+     - 45.4 mW (sign-off), of which 36.5 mW in the SRAMs (9.3 mW from their
+       views and the specification's 27.2 mW addition, an estimate) and
+       8.9 mW in the standard cells, averaged over the whole run
+   * - Load window of the workload
+     - 18.33 mW of standard cells (own idle-power check)
+   * - Idle, queue empty
+     - 1.44 mW of standard cells, 7.8% of the load window
+   * - Idle, load miss outstanding
+     - 1.44 mW of standard cells, 7.8% of the load window
+   * - SRAM leakage in either idle state
+     - 1.55 mW, twelve macros at 0.129 mW in their views (estimate)
+
+The limit for both idle states is 15% of the load, and r12 meets it. The idle
+check measures standard cells only, at the typical corner with the extracted
+parasitics.
+
+Resets
+======
+
+- ``rst_n`` is the core reset, active low. It can be asserted at any time. The
+  slice releases it through its own two-flop synchronizer, so the core domain
+  leaves reset at the second rising edge of ``clk`` with ``rst_n`` high. In
+  ``func`` its path is bounded by one ``clk`` period, and in ``shift`` the
+  tester drives it like a scan input. The decode, memory and complex units of
+  the same core must share it, so that no answer to a request sent before a
+  reset arrives after it.
+- ``hresetn`` is the AHB reset, active low and synchronous to ``hclk``, as
+  AHB-Lite requires. It must come from a register on ``hclk``, and it is
+  timed against the 1,000 ps budget of the AHB inputs.
+
+.. list-table:: Ports while their side is in reset
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Ports
+     - Core reset (``rst_n`` low)
+     - AHB reset (``hresetn`` low)
+   * - ``dec_``, ``cpx_``, ``mem_`` inputs
+     - Ignored
+     - Taken as usual
+   * - ``dec_ready``, ``rdr_valid``, ``cpx_disp_valid``, ``cpx_ret_credit``,
+       ``mem_miss_valid``, ``mem_st_valid``, ``mem_tlb_req_valid``,
+       ``mem_tlb_inval_ack``
+     - Low from the first ``clk`` edge after ``rst_n`` falls until the first
+       cycle after the reset, inclusive
+     - As usual
+   * - Other ``rdr_``, ``cpx_``, ``mem_`` outputs
+     - No meaning while their valid is low
+     - As usual
+   * - ``ahb_`` inputs
+     - Transfers taken and answered with ERROR
+     - No transfer taken
+   * - ``ahb_hreadyout``, ``ahb_hresp``
+     - Working, ERROR responses
+     - High and OKAY
+   * - Configuration registers
+     - Back to their reset values
+     - Keep their values
+
+Each reset alone is safe in mid-traffic. Each half of the register bridge
+leaves reset only after it has seen the other half enter reset, so a reset of
+either domain alone returns the bridge to idle, and an access in flight either
+completes wholly or is not performed.
+
+Both resets together, at power-up or later, need no order. If ``hresetn`` is
+released first, AHB transfers get ERROR until the core domain is out of reset.
+If ``rst_n`` is released first, the core runs and the AHB side takes no
+transfer. After both, the first transfer may see ``ahb_hreadyout`` low until
+the bridge has finished its reset handshake, and then completes normally.
+After a core reset alone, transfers complete normally again within 10 ``hclk``
+cycles. The bench's ``resets`` run covers each reset alone in mid-traffic, a
+register read in the first cycle after an AHB reset, and both resets
+overlapping and released in either order.
 
 Scan
 ====
 
-- There are eight chains. Chains 0 to 6 are on ``clk`` and chain 7 on ``hclk``,
-  from ``scan_in[i]`` to ``scan_out[i]``. No chain crosses a clock domain.
-- ``scan_mode`` must be static 1 throughout test and 0 in functional operation.
-  It bypasses the reset synchronizer and holds every clock gate open.
-- ``scan_en`` selects shift. Both clocks shift at 100 MHz.
-- Every scan flop has only an inverted output, so data inverts at each flop of
-  a chain. The chain lengths and polarities are written with the netlist.
+.. list-table:: Chains, run r12
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Chain
+     - Clock
+     - Flops
+     - ``scan_out`` against ``scan_in``
+   * - 0, 1, 3, 5
+     - ``clk``
+     - 1,057
+     - Inverted
+   * - 2, 4, 6
+     - ``clk``
+     - 1,058
+     - True
+   * - 7
+     - ``hclk``
+     - 47
+     - Inverted
+
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. The 7,449 scan flops
+have only an inverted output, so data inverts at each flop, and no chain
+crosses a clock domain. Eight registers stay out of the chains, the first
+stages of six synchronizers and the two stages of the reset synchronizer.
+
+.. list-table:: Test controls
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Constraints
+   * - Functional (``func``)
+     - 0
+     - 0
+     - ``clk`` 850 MHz, ``hclk`` 400 MHz
+   * - Shift (``shift``)
+     - 1
+     - 1
+     - Both clocks 100 MHz
+   * - Capture
+     - 1
+     - 0
+     - None. No constraint set times capture.
+
+``scan_mode`` is static throughout test. It bypasses the reset synchronizer and
+holds every clock gate open. ``scan_en`` also enables every clock gate, so the
+gates pass the shift clock.
+
+Views delivered
+===============
+
+``make views`` builds the hand-off views from the repository into
+``build/iex/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - View
+     - Contents
+   * - GDS
+     - The routed slice with the cells' layouts. The SRAMs are empty cells,
+       since the kit has no layout for them.
+   * - LEF
+     - Outline, signal pins on M4 and M5, supply pins on the M9 straps, and
+       obstructions on M1 to M9 over the whole outline
+   * - Liberty
+     - One view a corner, each written in a session with only its own corner
+       loaded, without a driver on the ports, in ``func`` only. Run r12 wrote
+       slow and fast, and typical comes with the next run. As read in r12, the
+       arcs carry no 5% derate and the inputs no driver, so against the
+       budgets they leave up to 92 ps more margin than sign-off finds at the
+       same ports.
+   * - Netlist
+     - The final scan-stitched netlist without taps and fill
+   * - SPEF
+     - One extraction of the routed slice, the same file under each corner's
+       name
+   * - SDC
+     - The ``func`` constraints. The ``shift`` constraints are in the
+       repository (``constraints/iex_shift.sdc``) and are not written as a
+       view.
+
+The SRAMs have only a typical view, so every timing and power figure that
+passes through them is an estimate.
 
 Obligations of the neighbouring units
 =====================================
@@ -134,5 +481,5 @@ Obligations of the neighbouring units
 - The store buffer must accept every store request, since the request has no
   ready. The slice never has more than eight stores sent and not drained.
 - The complex unit must hold four dispatched operations, matching the slice's
-  four dispatch credits after reset, and must accept at most one result a cycle
-  on the return port.
+  four dispatch credits after reset, and sends at most one result a cycle on
+  the return port.
