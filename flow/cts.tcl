@@ -64,9 +64,17 @@ foreach gate $ordered {
 # gate is sized for its load, in the flavour of the clock buffers; this cut the
 # registers' spread of insertion delay from 238 to 193 ps and the latest
 # register from 681 to 570 ps at the slow corner.
+# An SRAM's clock pin takes 25 fF, which an ICGx1 drove at 233 to 238 ps of
+# slew at SS in run r12, past the end of the SRAM's tables; an ICGx3 gave
+# 82 to 85 ps on that run's clock-tree database.
 foreach gate $gates {
   set sinks [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
   set drive [expr {$sinks <= 8 ? 1 : $sinks <= 24 ? 2 : $sinks <= 64 ? 3 : $sinks <= 160 ? 4 : 5}]
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      set drive [expr {max($drive, 3)}]
+    }
+  }
   $gate swapMaster [[ord::get_db] findMaster ICGx${drive}_ASAP7_75t_L]
 }
 detailed_placement
