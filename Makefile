@@ -320,7 +320,7 @@ $(VIEWS)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_func_undriven.sdc fl
 	$(call run,env VIEW=liberty TIMING_CORNERS=$* VIEWS=$(VIEWS) INPUT_DB=$< SDC=$(VIEWS)/$(TOP)_func_undriven.sdc \
 	  openroad -exit -no_init flow/views.tcl,views_liberty_$*)
 
-# The kit has one set of extraction rules, so both corners share one extraction.
+# The kit has one set of extraction rules, so every corner shares one extraction.
 $(VIEWS)/$(TOP)_%.spef: $(BUILD)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/6_final.spef $@

@@ -901,8 +901,9 @@ edges, at least four tracks (0.192 um) apart, and 5 um or more from a corner.
 
 The east edge is the densest. Its run faces the way 3 column, so the pins rise
 to M5 and above inside the 2.16 um die margin and cross the column to channel
-2, where the memory-unit port registers sit. ``clk`` sits at the middle of the
-south edge and ``hclk`` beside the AHB slave.
+2, where the memory-unit port registers sit. ``clk``, the resets and ``hclk``
+form one run on the south edge between the scan and AHB runs (``clk`` at
+x = 124.09 um in run r12).
 
 Macros
 ------
@@ -1250,7 +1251,7 @@ block, counted from the mean clock arrival at the registers. Minimum delays are
      - Chosen, see below
    * - ``scan_in`` in
      - ``clk``, ``hclk`` for chain 7
-     - No path
+     - 590 ps (no path while ``scan_en`` is 0)
      - 5,000 ps
      - Chosen, see below
    * - ``scan_out`` out
