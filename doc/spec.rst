@@ -1143,7 +1143,10 @@ Clock tree
 The clock-tree stage (``flow/cts.tcl``) builds the tree in six steps.
 
 - Each clock gate moves to the centre of what it drives and is sized for its
-  load (ICGx1 to ICGx5); gates that drive other gates move last.
+  load (ICGx1 to ICGx5); gates that drive other gates move last. A gate that
+  drives an SRAM is at least ICGx3: in run r12 an ICGx1 drove the SRAM's
+  25 fF clock pin at 233 to 238 ps of slew at SS, past the end of the SRAM's
+  tables, and ICGx3 gives 82 to 85 ps.
 - The tree builder buffers every clock net with BUFx4, BUFx8 and BUFx12 and
   clusters the sinks. Each SRAM keeps its clock pin on its own gate, which
   hangs on the register tree.
@@ -1162,7 +1165,10 @@ The clock-tree stage (``flow/cts.tcl``) builds the tree in six steps.
   this moved 22 branches and took the entry registers from 69.4 to 38.7 ps
   after the mean, and the latest port register from 69.4 to 56.8 ps, on the
   estimate after the clock-slew split. A 25 ps margin left a clock pin with
-  94.9 ps of slew.
+  94.9 ps of slew. With the SRAM gates at ICGx3 as well, the tree builder
+  balanced the SRAM branches with less delay, 10 branches moved, and the
+  latest port register came 44.4 ps after a mean of 477.7 ps (the earliest
+  20.2 ps before it), with the SRAMs clocked at 502 to 537 ps.
 - Leaf nets whose sinks have a clock slew over 45 ps on the placement
   estimate at the slow corner are split by distance: each group of such sinks
   within a 24 um square gets a BUFx8 at its centre (``flow/clock_slew.tcl``).
