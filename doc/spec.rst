@@ -1184,6 +1184,21 @@ The clock-tree stage (``flow/cts.tcl``) builds the tree in six steps.
 - Setup is repaired with a 30 ps margin and hold with a 6 ps margin, keeping
   20 ps of setup slack.
 
+Most of the insertion delay is the tree builder's balance, not distance. In
+run r12 at SS (sign-off parasitics, ``make check-clock-figures``) the
+registers' clock arrives 469 to 586 ps after the edge at the port, 44 to 50%
+of the period. The clock port and the two root buffers take 121.5 ps. The
+latest register, a micro-TLB entry register, then sat behind eleven BUFx12
+delay buffers (333 ps), one leaf buffer, the entry gate and two levels of
+its gated tree. The earliest, an address-generation register, sat behind six
+of the same delay buffers (155 ps), a leaf buffer, the address gate and three
+levels of its tree. The delay buffers pad the free branches to the depth of
+the gated ones, so the insertion follows the deepest gate hierarchy. The
+late-branch step removes only the padding that overshoots. Fewer gate
+levels, for example no per-entry gates in the micro-TLB, would shorten the
+tree at some cost in idle power, for which r12 measured 7.8% against the 15%
+limit; that is an RTL change after the freeze and has not been made.
+
 Hard paths
 ----------
 
