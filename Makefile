@@ -160,15 +160,23 @@ $(BUILD)/5_eco.odb: $(STAMPS)/eco
 	$(call run,env SDC=$(FLOW_SDC) ROUTE_THREADS=$(ROUTE_THREADS) INPUT_DB=$(BUILD)/5_route.odb SPEF=$(BUILD)/5_route.spef \
 	  OUTPUT_DB=$@ openroad -exit -no_init flow/eco.tcl,5_eco)
 
-eco: $(BUILD)/5_eco.odb
+# Nets that the ECO stage's router left with markers are routed again.
+$(STAMPS)/eco_clean: $(BUILD)/5_eco.odb FORCE
+	$(call stamp,build/platform/setup.done flow/eco_clean.tcl $(REPORTS)/eco_drc.rpt $<,)
+
+$(BUILD)/5_eco_clean.odb: $(STAMPS)/eco_clean
+	$(call run,env ROUTE_THREADS=$(ROUTE_THREADS) INPUT_DB=$(BUILD)/5_eco.odb OUTPUT_DB=$@ \
+	  openroad -exit -no_init flow/eco_clean.tcl,5_eco_clean)
+
+eco: $(BUILD)/5_eco_clean.odb
 
 # FINAL DATABASE
 # Fill, the final database, DEF, netlist and parasitics.
-$(STAMPS)/final: $(BUILD)/5_eco.odb FORCE
+$(STAMPS)/final: $(BUILD)/5_eco_clean.odb FORCE
 	$(call stamp,build/platform/setup.done flow/finish.tcl flow/scan_netlist.tcl flow/corners.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
-	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/5_eco.odb openroad -exit -no_init flow/finish.tcl,6_final)
+	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/5_eco_clean.odb openroad -exit -no_init flow/finish.tcl,6_final)
 
 final: $(BUILD)/6_final.odb
 
