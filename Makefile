@@ -168,15 +168,30 @@ $(BUILD)/5_eco_clean.odb: $(STAMPS)/eco_clean
 	$(call run,env ROUTE_THREADS=$(ROUTE_THREADS) INPUT_DB=$(BUILD)/5_eco.odb OUTPUT_DB=$@ \
 	  openroad -exit -no_init flow/eco_clean.tcl,5_eco_clean)
 
-eco: $(BUILD)/5_eco_clean.odb
+# Paths that miss hold after the clean-up get slower cells, on fresh parasitics.
+$(STAMPS)/extract_clean: $(BUILD)/5_eco_clean.odb FORCE
+	$(call stamp,build/platform/setup.done flow/extract.tcl flow/corners.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
+
+$(BUILD)/5_eco_clean.spef: $(STAMPS)/extract_clean
+	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/5_eco_clean.odb OUTPUT_SPEF=$@ \
+	  openroad -exit -no_init flow/extract.tcl,5_extract_clean)
+
+$(STAMPS)/eco_hold: $(BUILD)/5_eco_clean.spef FORCE
+	$(call stamp,build/platform/setup.done flow/eco_hold.tcl flow/corners.tcl flow/checks.tcl $(FLOW_SDC) $(BUILD)/5_eco_clean.odb $<,$(VT_LIST) $(MACROS))
+
+$(BUILD)/5_eco_hold.odb: $(STAMPS)/eco_hold
+	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/5_eco_clean.odb SPEF=$(BUILD)/5_eco_clean.spef OUTPUT_DB=$@ \
+	  openroad -exit -no_init flow/eco_hold.tcl,5_eco_hold)
+
+eco: $(BUILD)/5_eco_hold.odb
 
 # FINAL DATABASE
 # Fill, the final database, DEF, netlist and parasitics.
-$(STAMPS)/final: $(BUILD)/5_eco_clean.odb FORCE
+$(STAMPS)/final: $(BUILD)/5_eco_hold.odb FORCE
 	$(call stamp,build/platform/setup.done flow/finish.tcl flow/scan_netlist.tcl flow/corners.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
-	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/5_eco_clean.odb openroad -exit -no_init flow/finish.tcl,6_final)
+	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/5_eco_hold.odb openroad -exit -no_init flow/finish.tcl,6_final)
 
 final: $(BUILD)/6_final.odb
 
