@@ -117,13 +117,51 @@ the pin, without a driver and, as read, without the 5% derate.
      - 38.1 ps
      - 30.8 to 34.1 ps
 
+Run r13 changed the clock tree (late branches moved ahead of their delay
+buffers, SRAM gates at ICGx3), so its figures below replace r12's for the
+chip's tree. The mean from the pin was not read in r13.
+
+.. list-table:: Clock insertion, run r13
+   :header-rows: 1
+   :widths: 14 12 37 37
+
+   * - Clock
+     - Corner
+     - Sign-off mean (from the source)
+     - Liberty, earliest to latest
+   * - ``clk``
+     - SS
+     - 473.0 ps
+     - 401.7 to 494.3 ps
+   * - ``clk``
+     - TT
+     - 351.2 ps
+     - 303.8 to 386.0 ps
+   * - ``clk``
+     - FF
+     - 283.5 ps
+     - 247.6 to 324.8 ps
+   * - ``hclk``
+     - SS
+     - 65.6 ps
+     - 49.1 to 54.4 ps
+   * - ``hclk``
+     - TT
+     - 47.9 ps
+     - 37.4 to 41.4 ps
+   * - ``hclk``
+     - FF
+     - 38.1 ps
+     - 30.8 to 34.1 ps
+
 The port registers must lie within 5% of the period (58.8 ps) of the mean. In
 r12 this holds at TT (45.1 ps) and FF (43.1 ps) but not at SS, where 23 of the
 1,727 ``clk`` port registers lie more than 58.8 ps from the mean. They are
 micro-TLB entry registers, which the ``mem_tlb_refill_`` inputs load, the
 latest (``u_lsu.u_utlb.entry_vpn[167]``) 61.9 ps after the mean. This was
-r12's one open sign-off item. The clock-tree stage has since been changed for
-it, and no routed run has measured the change yet.
+r12's one open sign-off item. In run r13, with late branches moved ahead of
+their delay buffers, every ``clk`` port register lies within 45.1 ps of the
+mean at SS (latest ``mem_tlb_inval_ack``), 43.2 ps at TT and 42.4 ps at FF.
 
 Port timing
 ===========
@@ -290,6 +328,8 @@ landing.
 The static drop limit of 2% per rail is the slice's own share, from the
 landings down. Run r12 uses 0.61% of it on VDD (4.28 mV, at the way 1 tag
 macro) and 0.48% on VSS (3.37 mV), with the workload's power at TT and 0.7 V.
+Run r13, with the M8 straps, reads 0.61% (4.27 mV) and 0.48% (3.37 mV) at
+the same macros (first sign-off run; drop map in its record).
 The drop in the chip's grid, its vias to M9 included, has a separate share,
 since the two add. The drop rests on the SRAMs' stated power and is an
 estimate.
