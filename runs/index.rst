@@ -141,3 +141,14 @@ tool lines, the cause and the fix.
      - 0 router violations; DRC passes
      - 14,834.3 with macros
      - 69,102 without fill
+   * - r13
+     - 061f794 (RTL of fac1136), clean checkout; placement at 28616ab;
+       ECO clean-up and hold stages of 4edfe9f and 5a9e174
+     - whole ``make signoff``: SIGNOFF PASS, 29 groups
+     - +6.0 (sign-off, extracted)
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0 router violations after the clean-up; DRC passes
+     - 14,808.7 with macros
+     - 68,763 without fill

@@ -7,106 +7,208 @@ file through a crossbar with full bypass, and executes them in two integer pipes
 and a load/store pipe with a 16-entry micro-TLB and a 16 KB four-way data cache
 in twelve SRAM macros. It is one flat block, `iex`, on ASAP7 at 850 MHz.
 
-![routed layout, run r12](runs/r12_final.png)
+<img src="runs/r13_final.png" alt="routed layout, run r13" width="650">
 
 ## Targets and results
 
-The design is not signed off: `signoff` gives SIGNOFF OPEN, with one open
-item, port skew. The figures come from run r12, a whole `make signoff` from a
-clean checkout: the flow from the clock tree to the views ran at commit
-22ffa53 (RTL of fac1136; synthesis and placement were built at aeaa9b4, whose
-inputs to those stages are the same), and the sign-off run at 03fc54e, whose
-only change is the pending list. `signoff` passed 26 groups; `clocks` is
-open on its pending row. Run names refer to `runs/index.rst`, where each run
-has its record.
+The slice is signed off: `signoff run signoff/iex.toml --record` gives
+**SIGNOFF PASS** (29 groups passed; frozen, antenna, levels, faults and record
+not applicable) on run r13, a whole `make signoff` from a clean checkout with
+the locked limits copied. The flow ran at commit 061f794 through the ECO
+stage (RTL of fac1136; placement at 28616ab with the same stage inputs); the
+ECO clean-up and ECO hold stages, the final stage, GDS, views, the sign-off
+run and the own checks ran with 4edfe9f and 5a9e174 applied to that clone
+(`runs/r13_clean_signoff.rst` gives each step). The pending list is empty.
+Run names refer to `runs/index.rst`, where each run has its record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | met: WNS +5.1 ps at SS in func mode (sign-off, extracted), +645.3 ps in shift mode | r12 |
-| Hold and removal | 0 ps at FF, 8 ps uncertainty | met: +4.5 ps at FF, +12.0 ps at TT, +19.0 ps at SS, in both modes | r12 |
-| Port skew | 5% of the period (58.8 ps) | 61.9 ps at SS on 23 of 1,727 port registers (latest `u_lsu.u_utlb.entry_vpn[167]`); met at TT (45.1 ps) and FF (43.1 ps) | r12 |
-| Clock slew | 60 ps | met: 40.9 ps at TT | r12 |
-| Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload`, r12 |
-| Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use`, r12 |
-| Size | about 50,000 instances (estimate) | 56,666 logic cells after synthesis, 69,102 instances routed without fill | r12 |
-| Starting utilization, aspect | 50%, 1.3:1 | 49.7%, core 185.76 x 142.56 um (1.303:1), die 190.08 x 146.88 um; 56.0% after routing | r12 |
-| Idle standard-cell power | at most 15% of full load | 7.8% in both idle windows (1.44 mW against 18.33 mW) on the routed database | `make check-idle-power`, r12 |
-| SLVT share | at most 25% of cells | 0% | `make check-slvt-share`, r12 |
-| Static IR drop | 2% per rail | met: 0.61% (4.28 mV), worst rail | sign-off `ir`, r12 |
-| Power | measured | 45.4 mW in the workload, 36.5 mW of it in the SRAMs (Liberty and the specification's addition) | sign-off `power`, r12 |
-| Routing | no router violation | met: 0 after routing and after the ECO stage | r12 |
-| Gate-level simulation | every run on both netlists | 24 of 24 | r12 |
-| DRC | no class of error beyond a stock block's | met in the 60 of 300 windows drawn (r11's M7.W.2 markers gone with six-cut tag stacks) | r12 |
-| LVS, equivalence | pass | pass | r12 |
-| Coverage | 90% of lines and branches | 99.80% of lines, 98.98% of branches | r12 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20; the five survivors are listed with their reasons in the specification | r12 |
-| Four-state run | no control output unknown after reset | passes (903 samples) | `make check-four-state`, r12 |
-| Scan | full scan, 8 chains (7 clk, 1 hclk) | 7,449 flops in 8 chains, shift simulation passes | `make check-scan-shift`, r12 |
-| Clock figures | measured | `clk` insertion 469.4 to 585.7 ps at SS (skew 116.2 ps), 245.5 to 321.0 ps at FF; `hclk` skew 3.4 ps | `make check-clock-figures`, r12 |
-| Error counter saturation (mutant 14) | the counter stops at 0xFFFF | passes: 0xFFFF after 65,536 errors, 33.7 CPU s | `make check-error-saturation`, r12 |
+| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | met: WNS +6.0 ps at SS in func mode (sign-off, extracted), +644.9 ps in shift mode; +217.6 ps at TT, +294.7 ps at FF | r13 |
+| Hold and removal | 0 ps at FF, 8 ps uncertainty | met: +1.5 ps at FF, +11.7 ps at TT, +17.1 ps at SS, in both modes | r13 |
+| Port skew | 5% of the period (58.8 ps) | met: 45.1 ps at SS, 43.2 ps at TT, 42.4 ps at FF (latest `mem_tlb_inval_ack`, mean 473.0 ps at SS); r12 missed with 61.9 ps | r13 |
+| Clock slew | 60 ps | met: 43.2 ps at TT | r13 |
+| Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload`, r13 |
+| Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use`, r13 |
+| Size | about 50,000 instances (estimate) | 56,666 logic cells after synthesis, 68,763 instances routed without fill | r13 |
+| Starting utilization, aspect | 50%, 1.3:1 | 49.7%, core 185.76 x 142.56 um (1.303:1), fixed in the floorplan stage; 55.9% after routing | r13 |
+| Die area | 27,640 to 27,920 um2 | met: 27,919 um2 (190.08 x 146.88 um) | sign-off `goals`, r13 |
+| Idle standard-cell power | at most 15% of full load | 7.5% in both idle windows (1.375 mW against 18.277 mW), first final database | `make check-idle-power`, r13 |
+| SLVT share | at most 25% of cells | 0% | `make check-slvt-share`, r13 |
+| Power grid | M8 and M9 | M9 straps 0.95 um, a strap of each net every 2.9 um; M8 straps 0.288 um over the rails, a pair every 5.4 um | `flow/pdn.tcl`, r13 |
+| Static IR drop | 2% per rail | met: 0.61% (4.27 mV) on VDD, 0.48% (3.37 mV) on VSS | sign-off `ir`, r13 |
+| Power | measured | 45.4 mW in the workload, 36.5 mW of it in the SRAMs (Liberty and the specification's addition) | sign-off `power`, r13 |
+| Routing | no router violation | met: 0 after the ECO clean-up stage (the ECO stage's router had left 155 markers) | r13 |
+| Gate-level simulation | every run on both netlists | 24 of 24 | r13 |
+| DRC | no class of error beyond a stock block's | met in the 60 of 300 windows drawn | r13 |
+| LVS, equivalence | pass | pass | r13 |
+| Coverage | 90% of lines and branches | 99.80% of lines, 98.98% of branches | r13 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20; the five survivors are listed with their reasons in the specification | r13 |
+| Four-state run | no control output unknown after reset | passes (903 samples) | `make check-four-state`, r13 |
+| Scan | full scan, 8 chains (7 clk, 1 hclk) | 7,449 flops in 8 chains, shift simulation passes | `make check-scan-shift`, r13 |
+| Clock figures | measured | `clk` insertion 467.9 to 559.9 ps at SS (skew 92.0 ps; r12 116.2 ps), 245.8 to 311.0 ps at FF; `hclk` skew 3.5 ps; each level of the latest and earliest path in the run record | `make check-clock-figures`, r13 |
+| Error counter saturation (mutant 14) | the counter stops at 0xFFFF | passes: 0xFFFF after 65,536 errors | `make check-error-saturation`, r13 |
+
+## Release 1.0
+
+Release 1.0 is run r13: the RTL of fac1136 and the flow of commit 5a9e174 as
+applied in r13's clone (see above), with the views of `make views` and the
+notes in `doc/` on r13's figures where r13 measured them (the integration
+notes and the rebank note say which figures are still r12's). `signoff run
+signoff/iex.toml --record` gave SIGNOFF PASS on r13's databases.
+`signoff run signoff/iex.toml --release` on the same databases has not yet given its verdict.
+
+To rebuild it from a clean checkout:
+
+    git clone <this repository> iex && cd iex
+    rsync -rl --exclude pending <locked limits>/ .
+    make place NUM_CORES=8
+    make signoff NUM_CORES=14 ROUTE_THREADS=14 SIGNOFF_CORES=14
+    signoff run signoff/iex.toml --release
+
+Placement at 8 threads gave the same cells' positions in r12 and r13; other
+thread counts can place differently.
 
 ## RTL freeze
 
 The RTL is frozen at commit fac1136. The core and die outline that 50%
 starting utilization and 1.3:1 give for it, 185.76 x 142.56 um and
-190.08 x 146.88 um, are derived in the specification (Floorplan, Outline).
-From here on an RTL change needs a reason from a report, a review finding or
-a failing test, named in its commit. CI runs coverage with the bench and the
-mutants.
+190.08 x 146.88 um, are derived in the specification (Floorplan, Outline) and
+written into the floorplan stage as fixed figures. From here on an RTL change
+needs a reason from a report, a review finding or a failing test, named in
+its commit. CI runs coverage with the bench and the mutants.
 
 ## What is closed and what is open
 
 Closed:
 
-- the specification, the interface, the rebank note, the integration notes
+- the specification, the interface (every port and register in tables, and
+  the outcome wherever requests meet), the rebank note, the integration notes
   and the review table in `doc/`
 - the full-size RTL (frozen), the reference model and the twelve-run
   testbench; all runs pass on the RTL and on both netlists, and coverage and
   mutants meet their bars
 - the constraints for `func` and `shift`, and the flow from RTL to GDS and
-  hand-off views, with a content stamp for each stage and an ECO stage on the
-  routed database
-- whole `make signoff` runs from a clean checkout (r08, r11, r12), with every
-  group of `signoff` and every own check run to a verdict
-- setup, hold and removal in both modes at every corner, clock slew, DRC,
-  static drop, routing, gate-level simulation, LVS and equivalence (r12)
-- the own checks (four-state run, SLVT share, idle power, clock figures, scan
-  shift, error counter saturation), each shown to fail on a broken input
+  hand-off views, with a content stamp for each stage, an ECO stage on the
+  routed database, an ECO clean-up stage for the router's markers and an ECO
+  hold stage on fresh parasitics
+- the frozen outline as fixed figures in the floorplan stage, within the die
+  area goal (27,919 um2)
+- the supply grid on M8 and M9, with the sign-off power sources generated by
+  the grid stage and held to it by the `rebuilt` group
+- port skew (r12's open item): the clock-tree stage moves late branches ahead
+  of their delay buffer, and the micro-TLB's entry registers are no longer
+  the latest port registers
+- SRAM clock pins within the SRAM's slew tables (ICGx3 gates)
+- layout pictures by unit, a drop map, and CI in about 16 minutes
+- the own checks (four-state run, SLVT share, idle power, clock figures with
+  each level of the clock path, scan shift, error counter saturation), each
+  shown to fail on a broken input
 
-Open (each sign-off miss stands on `signoff/pending` with its figure):
+Open:
 
-- port skew at SS, 61.9 ps against 58.8 ps on 23 of 1,727 port registers in
-  r12, the latest a micro-TLB entry register. These registers come late out
-  of the tree builder itself: the placement estimate read them 67 to 68 ps
-  after the mean before any clock-slew split. The clock-slew buffers now
-  stand beside the buffer they split (r11's miss lay behind one placed in
-  series); which of the 23 registers, if any, lie behind a clock-slew buffer
-  was not read. The fix for the micro-TLB branch (its leaf buffers in
-  the clock-tree stage, or a scripted ECO on the routed database) has not
-  been made or run.
-- the mutant check still counts mutant 14 (error counter saturation) as a
-  survivor, since its run takes about 34 CPU seconds against the check's 12;
-  the own check `make check-error-saturation` shows the case. The bench
-  answers a redirect only four cycles after it leaves.
-- CI takes 40 to 50 minutes, most of it global placement.
+- Clock insertion is 468 to 560 ps at SS (r13), about 45% of the period;
+  most of it is the tree builder's delay-buffer padding of the free branches
+  to the depth of the gated ones (specification, Clock tree). Fewer gate
+  levels would shorten it at some cost in idle power (7.5% against 15%), an
+  RTL change after the freeze that has not been made.
+- The M8 straps meet the limit but change the drop by 0.01 mV: the SoC feeds
+  every M9 strap at the same rows, so little current flows between them.
+- The ECO stage's own router can stop with markers after a DRT-1231 restart
+  (r13); the clean-up and hold stages that follow it are what closed r13,
+  and hold at FF is met by 1.5 ps on the flow's timing after the hold stage.
+
+Weaknesses found and not removed:
+
+- The mutant check counts mutant 14 (error counter saturation) as a survivor,
+  since its run takes about 34 CPU seconds against the check's 12;
+  `make check-error-saturation` shows the case.
+- The bench answers a redirect only four cycles after it leaves.
+- The Liberty views carry no on-chip-variation derate: an arc reads up to
+  92 ps more margin against its port budget than sign-off finds at the same
+  port (r12, integration notes). A chip analysis must add the slice's 5%
+  derate itself. Each output has one clock-to-output arc, so the fast view
+  gives no separate early figure for hold.
+- Re-enabling the cache: the RTL registers the permission to issue memory
+  operations one cycle late, so one memory operation can issue in the first
+  core cycle after the CTRL write and run uncached beside the walk, where the
+  specification says the walk runs first. The result is correct, but a load
+  issued there is not allocated. The RTL also waits for RR to be empty before
+  the walk, where the specification names AG, DC and the miss register.
+- The specification says the register file is not reset; the RTL clears all
+  32 registers on every core reset. The interface leaves the contents after a
+  core reset unspecified.
+- A micro-TLB refill in the clear cycle advances the replacement pointer and
+  writes an entry's page fields without setting it valid, where the
+  specification says the pointer is unchanged. It is not visible at the ports.
+- Parity injection armed while a miss writes the victim invalid corrupts only
+  that write; the fill then overwrites it and no error is counted.
+- The layout picture colours registers and gates by unit; synthesis renames
+  the logic cells, so most cells are grey.
+
+## Views
+
+`make views` builds the hand-off views from the final database into
+`build/iex/views/`. Each Liberty view is written in an OpenROAD session of its
+own, with only its corner loaded, from the `func` constraints without driving
+cells, so that no corner borrows another's figures and no arc counts the clock
+port's driver.
+
+| View | File | Made by |
+|---|---|---|
+| GDS | `iex.gds` | copy of `build/iex/6_final.gds`, streamed by KLayout from the final DEF with each cell an instance of its library layout (the SRAMs are empty cells) |
+| LEF | `iex.lef` | `write_abstract_lef -bloat_occupied_layers` in `flow/views.tcl` |
+| Liberty | `iex_slow.lib`, `iex_typical.lib`, `iex_fast.lib` | `write_timing_model` in `flow/views.tcl`, one session for each of SS, TT and FF |
+| Netlist | `iex.v` | `write_verilog` in `flow/views.tcl`, without spacer, tap and endcap cells |
+| SPEF | `iex_slow.spef`, `iex_typical.spef`, `iex_fast.spef` | copies of `build/iex/6_final.spef`, since the kit has one set of extraction rules |
+| SDC | `iex_func.sdc` | copy of `constraints/iex_func.sdc` |
+
+`make views` writes no SDC for `shift`, and every Liberty view is of `func`;
+the `shift` constraints are `constraints/iex_shift.sdc`.
+
+What was read in run r13's views (from the final database of the ECO hold
+stage):
+
+- LEF: `SIZE 190.08 BY 146.88`, the floorplan's die. VDD and VSS are pins on
+  M9 only (the M9 straps); the obstructions cover M1 to M9 over the whole
+  outline, M8 included, so the chip reaches the supply from the Pad layer.
+  The signal pins' edges and layers were read in r12's LEF against the
+  floorplan (integration notes) and the floorplan stage has not changed
+  them; r13's signal pins were not read one by one.
+- Liberty: the clock pins' insertion (earliest to latest register, from the
+  pin) is 401.7 to 494.3 ps (SS), 303.8 to 386.0 ps (TT) and 247.6 to
+  324.8 ps (FF) for `clk`, and 49.1 to 54.4, 37.4 to 41.4 and 30.8 to
+  34.1 ps for `hclk`. The port arcs against the port budgets were read in
+  r12's views (integration notes), not in r13's.
+- The views carry no on-chip-variation derate (a weakness listed below).
+- Not read: the SPEF and netlist contents, the GDS view file itself (sign-off
+  `drc` and `lvs` read `build/iex/6_final.gds`), the Liberty power tables.
 
 ## Use
 
 Tools needed on the machine: the sign-off command `signoff`, Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout, GNU make and
-Python 3, with ASAP7 and the OpenROAD-flow-scripts platform files under
-`$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` is signed off.
+Python 3 with NumPy, with ASAP7 and the OpenROAD-flow-scripts platform files
+under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 | Command | What it does |
 |---|---|
-| `make -j 2 ci NUM_CORES=8` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through placement, then the floorplan check and the early sign-off run on the placed database |
+| `make -j 2 ci NUM_CORES=8` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through a quick placement (no timing-driven placement, no repair), then the floorplan and scan check and the early sign-off run on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and stitching into `build/iex/` |
-| `make gds` | the flow on to the clock tree, routing, extraction and ECO, finish and GDS |
-| `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC |
+| `make gds` | the flow on to the clock tree, routing, extraction and ECO, finish, GDS and the placement and routed pictures |
+| `make views` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
 | `make signoff` | the flow to GDS and the views, every group of `signoff` (with `--record` into `runs/signoff.csv`), then the project's own checks whatever the verdict |
 | `make checks own-checks-fail` | runs each own check on a broken input and expects it to fail |
 | `make check-error-saturation` | the bench's long error-counter saturation run (about 2 minutes with its build) |
 
+CI takes about 16 minutes: a clean-clone trial of `.ci/run` at commit 9802e5f
+(`env -i`, empty HOME, `nice 19`, beside the clock-tree stage of run r13)
+passed in 952 s. Synthesis (349 s) and the early sign-off run (109 s) are
+the longest steps; the quick placement took 130 + 170 s, where r12's CI spent
+1,839 s in timing-driven global placement alone.
+
 `build/` holds every generated file and may be a link to a cache folder.
-`runs/signoff.csv` is written by `signoff run --record` in `make signoff`; the
-committed copy comes from run r12.
+`signoff/iex.power.toml`, the sign-off power sources, is generated by the
+power-grid stage (`flow/pdn.tcl`) and held to it by the `rebuilt` group.
+`runs/signoff.csv` is written by `signoff run --record`; the committed copy
+comes from run r13. `runs/r13_drop.png` is drawn by `scripts/drop_map.py`
+from the sign-off `ir` group's voltage lists.
