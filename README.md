@@ -114,8 +114,10 @@ Open:
 - The M8 straps meet the limit but change the drop by 0.01 mV: the SoC feeds
   every M9 strap at the same rows, so little current flows between them.
 - The ECO stage's own router can stop with markers after a DRT-1231 restart
-  (r13); the clean-up and hold stages that follow it are what closed r13,
-  and hold at FF is met by 1.5 ps on the flow's timing after the hold stage.
+  (r13); the clean-up and hold stages that follow it are what closed r13.
+  Hold at FF is met by 1.5 ps at sign-off, less than the 4 to 6 ps that a
+  block can lose in flat timing at the top; the ECO hold stage swaps Vt only
+  and holds no margin.
 
 Weaknesses found and not removed:
 
@@ -194,7 +196,7 @@ under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` is signed off.
 |---|---|
 | `make -j 2 ci NUM_CORES=8` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through a quick placement (no timing-driven placement, no repair), then the floorplan and scan check and the early sign-off run on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and stitching into `build/iex/` |
-| `make gds` | the flow on to the clock tree, routing, extraction and ECO, finish, GDS and the placement and routed pictures |
+| `make gds` | the flow on to the clock tree, routing, extraction, the ECO, ECO clean-up and ECO hold stages, finish, GDS and the placement and routed pictures |
 | `make views` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
 | `make signoff` | the flow to GDS and the views, every group of `signoff` (with `--record` into `runs/signoff.csv`), then the project's own checks whatever the verdict |
 | `make checks own-checks-fail` | runs each own check on a broken input and expects it to fail |
