@@ -55,7 +55,7 @@ applied in r13's clone (see above), with the views of `make views` and the
 notes in `doc/` on r13's figures where r13 measured them (the integration
 notes and the rebank note say which figures are still r12's). `signoff run
 signoff/iex.toml --record` gave SIGNOFF PASS on r13's databases.
-`signoff run signoff/iex.toml --release` on the same databases has not yet given its verdict.
+`signoff run signoff/iex.toml --release` on the same databases, after the recorded run, gave **SIGNOFF PASS** (30 groups passed, `record` included; frozen, antenna, levels and faults not applicable; 1,728 s).
 
 To rebuild it from a clean checkout:
 
