@@ -32,7 +32,7 @@ Run names refer to `runs/index.rst`, where each run has its record.
 | Size | about 50,000 instances (estimate) | 56,666 logic cells after synthesis, 68,763 instances routed without fill | r13 |
 | Starting utilization, aspect | 50%, 1.3:1 | 49.7%, core 185.76 x 142.56 um (1.303:1), fixed in the floorplan stage; 55.9% after routing | r13 |
 | Die area | 27,640 to 27,920 um2 | met: 27,919 um2 (190.08 x 146.88 um) | sign-off `goals`, r13 |
-| Idle standard-cell power | at most 15% of full load | 7.5% in both idle windows (1.375 mW against 18.277 mW), first final database | `make check-idle-power`, r13 |
+| Idle standard-cell power | at most 15% of full load | 7.5% in both idle windows (1.375 mW against 18.277 mW) | `make check-idle-power`, r13 |
 | SLVT share | at most 25% of cells | 0% | `make check-slvt-share`, r13 |
 | Power grid | M8 and M9 | M9 straps 0.95 um, a strap of each net every 2.9 um; M8 straps 0.288 um over the rails, a pair every 5.4 um | `flow/pdn.tcl`, r13 |
 | Static IR drop | 2% per rail | met: 0.61% (4.27 mV) on VDD, 0.48% (3.37 mV) on VSS | sign-off `ir`, r13 |
