@@ -20,10 +20,13 @@ set_propagated_clock [all_clocks]
 # old wires. In run r13 that took 17 ps of hold from one scan path at the fast
 # corner (-12.2 ps at sign-off). The cells of each path that misses hold move
 # from LVT to RVT where the setup slack through them is over the margin. A
-# swap moves no pin, so the wires stay as they are.
-proc swap_fast_paths {setup_margin} {
+# swap moves no pin, so the wires stay as they are. Paths under the hold
+# margin are taken too: r13 left this stage at +1.5 ps, and sign-off's own
+# extraction of the final database can move hold by a few picoseconds.
+set hold_margin 5.0
+proc swap_fast_paths {setup_margin hold_margin} {
   set cells {}
-  foreach end [find_timing_paths -scenes fast -path_delay min -slack_max 0 -sort_by_slack \
+  foreach end [find_timing_paths -scenes fast -path_delay min -slack_max $hold_margin -sort_by_slack \
                  -group_path_count 100 -endpoint_path_count 1] {
     set points [get_property $end points]
     foreach point [lrange $points 0 end-1] {
@@ -55,8 +58,8 @@ foreach corner {slow fast} {
     [sta::total_negative_slack -corner $corner -min]]
 }
 set total 0
-for {set round 1} {$round <= 5 && [sta::worst_slack -corner fast -min] < 0} {incr round} {
-  set swapped [swap_fast_paths 30.0]
+for {set round 1} {$round <= 5 && [sta::worst_slack -corner fast -min] < $hold_margin} {incr round} {
+  set swapped [swap_fast_paths 30.0 $hold_margin]
   puts $channel "round $round: $swapped cells from LVT to RVT"
   incr total $swapped
   if {!$swapped} break
@@ -66,7 +69,7 @@ foreach corner {slow fast} {
     [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min] \
     [sta::total_negative_slack -corner $corner -min]]
 }
-puts $channel "cells swapped: $total"
+puts $channel "cells swapped: $total (hold margin $hold_margin ps, setup margin 30 ps)"
 close $channel
 
 write_db $::env(OUTPUT_DB)
