@@ -19,7 +19,7 @@ FLOW_SDC = constraints/iex_func.sdc
 ROUTE_THREADS ?= 8
 PLACE_MODE ?= full
 
-.PHONY: all setup synth floorplan pdn scan place cts route eco final gds image signoff views ir ci ci-flow ci-function checks \
+.PHONY: all setup synth floorplan pdn scan place cts route eco final gds image signoff views handoff ir ci ci-flow ci-function checks \
         check-floorplan check-withdrawn check-unconstrained check-unmatched check-illegal-macro \
         check-unconnected-supply check-floorplan-fails check-scan-chains-fail FORCE
 
@@ -354,6 +354,26 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
 
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
+
+# HAND-OFF FIGURES
+# The figures that the integration notes and the rebank note quote, from the
+# final database, the views and the results of a sign-off run in
+# build/signoff/iex. One timing session a corner.
+SIGNOFF_OUT ?= build/signoff/$(TOP)
+corner_name = $(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast))
+
+$(REPORTS)/handoff_sta_%.txt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/handoff_sta.tcl $(FLOW_SDC)
+	@mkdir -p $(LOGS)
+	env DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=$(call corner_name,$*) SDC=$(FLOW_SDC) OUTPUT=$@ \
+	  openroad -exit -no_init -threads 4 scripts/handoff_sta.tcl > $(LOGS)/handoff_sta_$*.log 2>&1 \
+	  || { tail -5 $(LOGS)/handoff_sta_$*.log; exit 1; }
+
+$(REPORTS)/handoff.txt: $(foreach corner,SS TT FF,$(REPORTS)/handoff_sta_$(corner).txt) scripts/handoff_figures.py views \
+                        $(SIGNOFF_OUT)/report.json
+	python3 scripts/handoff_figures.py --signoff $(SIGNOFF_OUT) --views $(VIEWS) --reports $(REPORTS) \
+	  --sta-reports $(REPORTS) --config signoff/iex.limits.toml signoff/iex.toml --design $(DESIGN_JSON) > $@
+
+handoff: $(REPORTS)/handoff.txt
 
 include scripts/checks.mk
 
