@@ -8,9 +8,9 @@ of them, one in each core. These notes give what the chip provides at the
 slice's boundary and what it gets there. Port behaviour is specified in the
 Interface document.
 
-Measured figures come from run r12, the latest routed run, and each names it.
-The power grid and clock tree scripts have changed since r12 (the M8 straps
-below), so each figure holds for r12 until a later run replaces it.
+Measured figures come from run r13, a whole ``make signoff`` from a clean
+checkout. ``make handoff`` prints them again from any routed run, with the
+sign-off run's results beside it (excerpt in ``runs/r13_handoff.txt``).
 
 Outline and pins
 ================
@@ -19,7 +19,7 @@ The die is 190.08 x 146.88 um with the core 2.16 um inside each edge. The LEF
 obstructs M1 to M9 over the whole outline, so the chip routes nothing over the
 slice below the Pad layer. Every pin is 0.024 x 0.084 um, at least 0.192 um
 from the next and 5 um or more from a corner. Positions are along the edge from
-the die's lower-left corner, as read in r12's LEF.
+the die's lower-left corner, as read in r13's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ the die's lower-left corner, as read in r12's LEF.
      - Ports
      - Pins
      - Layer
-     - Run (r12)
+     - Run (r13)
    * - North
      - ``rdr_``, then ``dec_``
      - 357
@@ -63,23 +63,26 @@ Clocks
   slice.
 - In scan shift both clocks run at 100 MHz under the same names.
 - No clock is divided or generated inside the slice.
-- In r12 the four pins of the south run are ``clk`` at x = 124.09 um,
+- In r13 the four pins of the south run are ``clk`` at x = 124.09 um,
   ``rst_n`` at 124.28 um, ``hclk`` at 124.48 um and ``hresetn`` at
-  124.67 um, all on M5. ``clk`` loads its driver with 15.4 fF in the slow
-  Liberty view and 15.9 fF in the fast one, ``hclk`` with 3.8 and 4.0 fF.
+  124.67 um, all on M5. ``clk`` loads its driver with 15.3, 15.5 and 15.8 fF
+  in the slow, typical and fast Liberty views, ``hclk`` with 3.8, 3.9 and
+  4.0 fF.
 
 The port budgets count from the mean arrival of the clock at the slice's
-registers. The chip's tree must therefore bring that mean level with the
-neighbouring units' port registers. The table gives the mean from the pin,
-read in OpenSTA sessions on r12's final database with the sign-off parasitics
-(midway between the early and late arrival, SRAMs left out). Sign-off's own
-figure counts from the clock source through the ``BUFx4_ASAP7_75t_R`` that it
-puts on the pin. The Liberty views give the earliest and latest register from
-the pin, without a driver and, as read, without the 5% derate.
+registers. The chip's tree must therefore bring the ``clk`` pin early enough
+that the pin's arrival plus the mean from the pin below equals the arrival at
+the neighbouring units' port registers. The mean is taken midway between the
+early and late arrival over the register clock pins, SRAMs left out, and from
+the pin it counts from the port's nearest load, so that the driving cell
+which sign-off puts on the port (``BUFx4_ASAP7_75t_R``, 26.6 ps at SS) is
+left out. Sign-off's own mean counts from the clock source through that
+driver. The Liberty views give the earliest and latest register from the pin,
+without a driver and without the 5% derate.
 
-.. list-table:: Clock insertion, run r12
+.. list-table:: Clock insertion, run r13
    :header-rows: 1
-   :widths: 14 12 24 24 26
+   :widths: 12 10 26 26 26
 
    * - Clock
      - Corner
@@ -88,88 +91,56 @@ the pin, without a driver and, as read, without the 5% derate.
      - Liberty, earliest to latest
    * - ``clk``
      - SS
-     - 457.3 ps
-     - 489.0 ps
-     - 401.6 to 522.1 ps
+     - 448.1 ps
+     - 473.0 ps
+     - 401.7 to 494.3 ps
    * - ``clk``
      - TT
-     - 342.7 ps
-     - 363.9 ps
-     - no typical view in r12
+     - 336.3 ps
+     - 351.2 ps
+     - 303.8 to 386.0 ps
    * - ``clk``
      - FF
-     - 277.5 ps
-     - 294.1 ps
-     - 237.6 to 335.3 ps
+     - 273.1 ps
+     - 283.5 ps
+     - 247.6 to 324.8 ps
    * - ``hclk``
      - SS
-     - 56.8 ps
+     - 56.9 ps
      - 65.6 ps
      - 49.1 to 54.4 ps
    * - ``hclk``
      - TT
      - 41.8 ps
-     - 47.8 ps
-     - no typical view in r12
+     - 47.9 ps
+     - 37.4 to 41.4 ps
    * - ``hclk``
      - FF
      - 33.3 ps
      - 38.1 ps
      - 30.8 to 34.1 ps
 
-Run r13 changed the clock tree (late branches moved ahead of their delay
-buffers, SRAM gates at ICGx3), so its figures below replace r12's for the
-chip's tree. The mean from the pin was not read in r13.
-
-.. list-table:: Clock insertion, run r13
-   :header-rows: 1
-   :widths: 14 12 37 37
-
-   * - Clock
-     - Corner
-     - Sign-off mean (from the source)
-     - Liberty, earliest to latest
-   * - ``clk``
-     - SS
-     - 473.0 ps
-     - 401.7 to 494.3 ps
-   * - ``clk``
-     - TT
-     - 351.2 ps
-     - 303.8 to 386.0 ps
-   * - ``clk``
-     - FF
-     - 283.5 ps
-     - 247.6 to 324.8 ps
-   * - ``hclk``
-     - SS
-     - 65.6 ps
-     - 49.1 to 54.4 ps
-   * - ``hclk``
-     - TT
-     - 47.9 ps
-     - 37.4 to 41.4 ps
-   * - ``hclk``
-     - FF
-     - 38.1 ps
-     - 30.8 to 34.1 ps
+The twelve SRAM clock pins are clocked 491.6 to 519.5 ps after the source at
+SS (late edge), inside the registers' spread.
 
 The port registers must lie within 5% of the period (58.8 ps) of the mean. In
-r12 this holds at TT (45.1 ps) and FF (43.1 ps) but not at SS, where 23 of the
-1,727 ``clk`` port registers lie more than 58.8 ps from the mean. They are
-micro-TLB entry registers, which the ``mem_tlb_refill_`` inputs load, the
-latest (``u_lsu.u_utlb.entry_vpn[167]``) 61.9 ps after the mean. This was
-r12's one open sign-off item. In run r13, with late branches moved ahead of
-their delay buffers, every ``clk`` port register lies within 45.1 ps of the
-mean at SS (latest ``mem_tlb_inval_ack``), 43.2 ps at TT and 42.4 ps at FF.
+r13 every ``clk`` port register does so, at most 45.1 ps from the mean at SS
+(``mem_tlb_inval_ack``), 43.2 ps at TT and 42.4 ps at FF. Run r12 missed this
+at SS (61.9 ps, micro-TLB entry registers behind eleven delay buffers); since
+r13 the clock-tree stage moves such late branches ahead of their delay
+buffers.
 
 Port timing
 ===========
 
 Every interface is registered on both sides. The budgets are the delays
 outside the slice, counted from the mean clock arrival at its registers, and
-every minimum delay is 0 ps. The table adds the worst sign-off slack of r12 at
-the port, setup at SS and hold at FF, in ``func``.
+every minimum delay is 0 ps. The table adds the worst slack of any path from
+or to the ports in r13, setup at SS and hold at FF, in ``func``, as
+``make handoff`` reads it with the sign-off parasitics and constraints.
+Sign-off's own listing keeps the worst path of each endpoint only, so it can
+show more margin at a port (``dec_valid`` +193.8 ps at SS, where a path from
+it to the queue's ready register has +120.7 ps).
 
 .. list-table::
    :header-rows: 1
@@ -179,74 +150,68 @@ the port, setup at SS and hold at FF, in ``func``.
      - Clock
      - ``func``
      - ``shift``
-     - Setup at SS (r12)
-     - Hold at FF (r12)
+     - Setup at SS (r13)
+     - Hold at FF (r13)
    * - ``dec_valid``, ``dec_op`` in
      - ``clk``
      - 530 ps
      - 4,510 ps
-     - +186.6 ps
-     - +5.2 ps
+     - +120.7 ps
+     - +8.3 ps
    * - ``dec_ready`` out
      - ``clk``
      - 530 ps
      - 4,510 ps
-     - +246.5 ps
-     - +90.6 ps
+     - +234.3 ps
+     - +85.8 ps
    * - ``rdr_*`` out
      - ``clk``
      - 640 ps
      - 5,440 ps
-     - +276.9 ps
-     - +53.6 ps
+     - +279.3 ps
+     - +55.4 ps
    * - ``mem_*`` in
      - ``clk``
      - 470 ps
      - 4,000 ps
-     - +53.4 ps
-     - +4.5 ps
+     - +49.5 ps
+     - +4.6 ps
    * - ``mem_*`` out
      - ``clk``
      - 590 ps
      - 5,020 ps
-     - +125.4 ps
-     - +58.6 ps
+     - +140.7 ps
+     - +58.0 ps
    * - ``cpx_*`` in
      - ``clk``
      - 590 ps
      - 5,020 ps
-     - +72.0 ps
-     - +6.2 ps
+     - +80.0 ps
+     - +7.0 ps
    * - ``cpx_*`` out
      - ``clk``
      - 590 ps
      - 5,020 ps
-     - +162.1 ps
-     - +64.5 ps
+     - +143.1 ps
+     - +60.4 ps
    * - ``ahb_*`` in, ``hresetn``
      - ``hclk``
      - 1,000 ps
      - 4,000 ps
-     - +957.4 ps
-     - +11.2 ps
+     - +959.1 ps
+     - +11.0 ps
    * - ``ahb_*`` out
      - ``hclk``
      - 1,000 ps
      - 4,000 ps
-     - +1,288.7 ps
-     - +53.9 ps
-   * - ``scan_in``, ``scan_out``, chains 0 to 6
-     - ``clk``
-     - 590 ps
+     - +1,288.5 ps
+     - +53.8 ps
+   * - ``scan_in``, ``scan_out``
+     - ``clk``, chain 7 ``hclk``
+     - 590 ps, chain 7 1,000 ps
      - 5,000 ps
-     - +259.0 ps
-     - +7.3 ps
-   * - ``scan_in[7]``, ``scan_out[7]``
-     - ``hclk``
-     - 1,000 ps
-     - 5,000 ps
-     - +1,229.4 ps
-     - +7.8 ps
+     - +289.9 ps
+     - +5.1 ps
    * - ``scan_en``, ``scan_mode``
      - ``clk`` (``scan_en`` also ``hclk``)
      - held at 0
@@ -257,10 +222,10 @@ the port, setup at SS and hold at FF, in ``func``.
      - ``clk``
      - 1,176 ps bound
      - 5,000 ps
-     - recovery +498.2 ps
-     - removal +12.2 ps
+     - recovery +543.1 ps
+     - removal +10.9 ps
 
-Input hold at FF has 4.5 to 11.2 ps of margin in r12. A neighbour's clock may
+Input hold at FF has 4.6 to 11.0 ps of margin in r13. A neighbour's clock may
 therefore lead the slice's mean arrival by no more than the neighbour's own
 clock-to-output and wire delay.
 
@@ -274,10 +239,11 @@ every output with 10 fF. The load is 50 um of M4 or M5 wire at 0.17 fF/um
 - A neighbour whose port register lies more than about 50 um of wire from the
   pin needs a repeater on its side, within that distance of the pin.
 - An input must be driven at the pin at least as strongly as by a BUFx4.
-  Input pins load their driver with 0.7 to 6.9 fF in r12 (the largest on
-  ``mem_fill_data``), and ``scan_mode`` with 22 fF.
+  Input pins load their driver with 0.69 to 6.99 fF at SS in r13 (the
+  largest on ``mem_fill_data[117]``), and ``scan_mode`` with 22 fF.
 - Every output other than the constant ones leaves the slice from a BUFx2,
-  and every input that is read meets a buffer first (r12).
+  and every input that is read meets a BUFx2 first, except ``scan_mode``,
+  which goes to logic gates, and the clocks, which meet a BUFx12 (r13).
 - ``ahb_hrdata[31:16]`` and ``rdr_target[1:0]`` are constant 0 and share one
   tie cell. ``ahb_htrans[0]`` and ``ahb_hwdata[31:3]`` are not read.
 
@@ -303,8 +269,8 @@ The slice has one supply pair, VDD and VSS. Its pins are the M9 straps.
      - Horizontal over a cell rail of their own net, VDD at
        y = 0.27 + 5.4 *k* and VSS at y = 1.08 + 5.4 *k*, stopping 0.5 um
        short of the SRAMs
-     - In the present grid script, and not pins. Run r12 was built without
-       them, so its drop figure is that of the M9 grid alone.
+     - Not pins. They tie each M9 strap's current to the rails between the
+       chip's rows.
    * - M9
      - 0.95 um
      - Vertical over the whole core, VSS at x = 0.945 + 2.9 *k* and VDD at
@@ -326,15 +292,14 @@ landing.
   as the 0.95 x 0.95 um square where the two straps cross.
 
 The static drop limit of 2% per rail is the slice's own share, from the
-landings down. Run r12 uses 0.61% of it on VDD (4.28 mV, at the way 1 tag
-macro) and 0.48% on VSS (3.37 mV), with the workload's power at TT and 0.7 V.
-Run r13, with the M8 straps, reads 0.61% (4.27 mV) and 0.48% (3.37 mV) at
-the same macros (first sign-off run; drop map in its record).
-The drop in the chip's grid, its vias to M9 included, has a separate share,
+landings down. Run r13 uses 0.61% of it on VDD (4.27 mV, at the way 1 tag
+macro) and 0.48% on VSS (3.37 mV, at the way 0 tag macro), with the
+workload's power at TT and 0.7 V. The data macros read at most 2.56 and
+2.73 mV and the standard cells 1.51 and 1.50 mV. The drop in the chip's grid, its vias to M9 included, has a separate share,
 since the two add. The drop rests on the SRAMs' stated power and is an
 estimate.
 
-.. list-table:: Power, run r12
+.. list-table:: Power, run r13
    :header-rows: 1
    :widths: 40 60
 
@@ -345,15 +310,16 @@ estimate.
        views and the specification's 27.2 mW addition, an estimate) and
        8.9 mW in the standard cells, averaged over the whole run
    * - Load window of the workload
-     - 18.33 mW of standard cells (own idle-power check)
+     - 18.28 mW of standard cells (own idle-power check)
    * - Idle, queue empty
-     - 1.44 mW of standard cells, 7.8% of the load window
+     - 1.375 mW of standard cells, 7.5% of the load window
    * - Idle, load miss outstanding
-     - 1.44 mW of standard cells, 7.8% of the load window
-   * - SRAM leakage in either idle state
-     - 1.55 mW, twelve macros at 0.129 mW in their views (estimate)
+     - 1.375 mW of standard cells, 7.5% of the load window
+   * - SRAMs in either idle state
+     - 1.55 mW, twelve macros at 0.129 mW of leakage in their views
+       (estimate)
 
-The limit for both idle states is 15% of the load, and r12 meets it. The idle
+The limit for both idle states is 15% of the load, and r13 meets it. The idle
 check measures standard cells only, at the typical corner with the extracted
 parasitics.
 
@@ -418,7 +384,7 @@ overlapping and released in either order.
 Scan
 ====
 
-.. list-table:: Chains, run r12
+.. list-table:: Chains, run r13
    :header-rows: 1
    :widths: 14 14 14 58
 
@@ -488,12 +454,14 @@ Views delivered
      - Outline, signal pins on M4 and M5, supply pins on the M9 straps, and
        obstructions on M1 to M9 over the whole outline
    * - Liberty
-     - One view a corner, each written in a session with only its own corner
-       loaded, without a driver on the ports, in ``func`` only. Run r12 wrote
-       slow and fast, and typical comes with the next run. As read in r12, the
-       arcs carry no 5% derate and the inputs no driver, so against the
-       budgets they leave up to 92 ps more margin than sign-off finds at the
-       same ports.
+     - One view for each of SS, TT and FF, each written in a session with
+       only its own corner loaded, without a driver on the ports, in
+       ``func`` only. The arcs carry no 5% derate and the inputs no driver.
+       Against the budgets, counted from the mean from the pin above, r13's
+       arcs read up to 110 ps more setup margin at SS and up to 44 ps more
+       hold margin at FF than the slice's own timing with the sign-off
+       constraints at the same ports, so a chip analysis must add the
+       derate itself.
    * - Netlist
      - The final scan-stitched netlist without taps and fill
    * - SPEF

@@ -21,65 +21,65 @@ from address bits 11:4.
 - A drain writes one macro, which suits a tracker that keeps whole merged
   doublewords, since the macro has no byte write mask.
 
-Effects in run r12
+Effects in run r13
 ==================
 
-Timing is that of run r12 at SS (5% OCV, 10% on the SRAMs). Slacks are the
-sign-off's. The stages of each path were read in an OpenSTA session on r12's
-final database with the sign-off parasitics and constraints, which is not part
-of the repository. Every figure that passes through an SRAM rests on its
-typical-only view and is an estimate. The eight-macro arrangement was never
-built, so no difference against it was measured.
+Timing is that of run r13 at SS, with the sign-off parasitics and
+constraints (5% OCV, 10% on the SRAMs), as ``make handoff`` prints it
+(``scripts/handoff_sta.tcl``, one session a corner; excerpt in
+``runs/r13_handoff.txt``). Every figure that passes through an SRAM rests on
+its typical-only view and is an estimate. The eight-macro arrangement was
+never built, so no difference against it was measured.
 
 .. list-table::
    :header-rows: 1
    :widths: 17 83
 
    * - Item
-     - Run r12
+     - Run r13
    * - Read cycle (estimate)
-     - The worst lookup runs from the way 0 tag macro to the load result
-       register (``u_lsu.la_data[1]``) with +36.5 ps. From the macro's clock
-       pin it takes 1,058.5 ps, of which 239.8 ps is the access (218 ps and
-       the derate), 320.0 ps the tag compare, 360.3 ps the way select and
-       138.4 ps the source select at the register. The SRAM is 23% of the
-       path. The data macros reach that register with +390.4 ps, so the tags
-       set the read cycle.
+     - The worst lookup runs from the way 2 tag macro to the load result
+       register (``u_lsu.la_data[63]``) with +8.5 ps at SS (+283.8 ps at TT,
+       +437.7 ps at FF). From the macro's clock pin it takes 1,053.1 ps, of
+       which 239.8 ps is the access (218 ps and the derate), 302.9 ps the
+       tag compare, 380.1 ps the way select and 130.3 ps the source select
+       at the register. The SRAM is 23% of the path. The data macros reach
+       that register with +384.6 ps, so the tags set the read cycle.
    * - Way select (estimate)
-     - The eight-source AND-OR is mapped to AO22, OR3, BUFx3 and AO222. It
-       takes 320.2 ps from a data macro and 360.3 ps from the way hit, whose
-       OA21x2 drives 14 loads at a 155 ps slew, so the first AO22 takes
-       152.3 ps.
+     - The way hit leaves an OA21x2 into a BUFx5 that drives 17 loads at a
+       69 ps slew. Its AND2x2 then drives 27 loads at a 152 ps slew
+       (110.2 ps), and a BUFx3, an AO32 and an AO221 finish the select.
    * - Index (estimate)
-     - The AG sum leaves the adder 609.6 ps after its W register is clocked.
-       The address mux and a buffer for every three macros take it on to the
-       data macros in 295.0 ps (+125.0 ps) and to the tags in 348.3 ps
-       (+91.2 ps). The nets after the muxes carry 110 to 115 fF for a bit that
-       reaches twelve pins and 74 fF for one that reaches eight. The tightest
-       paths into the data macros are the drain's, from the store tracker,
-       +52.6 ps to ``wd_in`` and +55.3 ps to ``addr_in``.
+     - The AG sum reaches the data macros' address pins 232.5 ps after it
+       leaves the adder (+90.7 ps) and the tags' 322.9 ps after (+115.5 ps). The slacks rest on
+       the macros' setup times.
+       Each of the 16 data index nets leaves an AO21x2 mux and reaches four
+       pins through two buffers (32.3 to 48.5 fF with the buffers' nets),
+       and each of the six tag index nets an OA21x2 and one buffer (35.2 to
+       40.3 fF). The tightest path into a data macro is from the AG base
+       select into ``addr_in`` (+14.0 ps). The drain's are +45.6 ps into
+       ``wd_in`` and +89.4 ps into ``addr_in``, from the store tracker.
    * - Clock
-     - Each macro has its own ICGx1 on the register tree. The late edge
-       reaches the twelve clock pins 472.4 to 533.7 ps after the source (own
-       clock-figures check), at a 232 to 238 ps slew into the 25 fF pin. That
-       is beyond the 227 ps where the SRAM tables end, and the sign-off
-       clock-slew check covers only the 7,457 register clock pins. TT was not
-       read.
+     - Each macro has its own ICGx3 on the register tree, with no buffer
+       after it. The late edge reaches the twelve clock pins 491.6 to
+       519.5 ps after the source at SS, at an 81 to 85 ps slew (39 to 42 ps
+       at FF), inside the SRAM tables' 227 ps.
    * - Area
      - The macros take 5,969.0 um\ :sup:`2`, the data 5,617.9 um\ :sup:`2`,
        as much as four 16.72 x 84.0 um macros. A way's column is 105.12 um tall
        in place of 90.0 um, since 15.12 um of rows part its data macros
-       (abutted, they gave four M4 faults in run r04). The twelve macro gates
-       and 38 index buffers take 7.4 um\ :sup:`2`.
+       (abutted, they gave four M4 faults in run r04).
    * - Pins
-     - 139 signal pins a macro, 278 a way against 267, on two 42 um pin edges
-       in place of one 84 um edge. All 1,372 SRAM signal pins are connected.
+     - 139 signal pins a data macro and 65 a tag macro, 278 a way's data
+       against 267, on two 42 um pin edges in place of one 84 um edge. All
+       1,372 SRAM signal pins are on a net. The tag macros' two top read bits
+       (``rd_out[27:26]``) have no load, since a tag takes 26 bits.
    * - Load-to-use
      - Four cycles in the bench, against the bound of five.
    * - IR drop (estimate)
-     - The block's worst drop is on the tag macros, 4.28 mV (0.61%) on VDD at
+     - The block's worst drop is on the tag macros, 4.27 mV (0.61%) on VDD at
        way 1 and 3.37 mV (0.48%) on VSS at way 0. The data macros read at most
-       2.56 and 2.73 mV, the cells 1.39 and 1.69 mV. The analysis takes the
+       2.56 and 2.73 mV, the cells 1.51 and 1.50 mV. The analysis takes the
        workload's TT power at 0.7 V, 36.5 mW of it in the macros (9.3 mW from
        their views, 27.2 mW the specification's addition). Each macro leaks
        0.129 mW in its view, so the four extra macros add 0.52 mW.
