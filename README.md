@@ -52,8 +52,7 @@ Run names refer to `runs/index.rst`, where each run has its record.
 
 Release 1.0 is run r13: the RTL of fac1136 and the flow of commit 5a9e174 as
 applied in r13's clone (see above), with the views of `make views` and the
-notes in `doc/` on r13's figures where r13 measured them (the integration
-notes and the rebank note say which figures are still r12's). `signoff run
+notes in `doc/` on r13's figures (`make handoff`, `runs/r13_handoff.txt`). `signoff run
 signoff/iex.toml --record` gave SIGNOFF PASS on r13's databases.
 `signoff run signoff/iex.toml --release` on the same databases, after the recorded run, gave **SIGNOFF PASS** (30 groups passed, `record` included; frozen, antenna, levels and faults not applicable; 1,728 s).
 
@@ -126,10 +125,18 @@ Weaknesses found and not removed:
   `make check-error-saturation` shows the case.
 - The bench answers a redirect only four cycles after it leaves.
 - The Liberty views carry no on-chip-variation derate: an arc reads up to
-  92 ps more margin against its port budget than sign-off finds at the same
-  port (r12, integration notes). A chip analysis must add the slice's 5%
-  derate itself. Each output has one clock-to-output arc, so the fast view
-  gives no separate early figure for hold.
+  110 ps more setup margin and 44 ps more hold margin against its port
+  budget than the slice's own timing finds at the same port (r13, integration
+  notes). A chip analysis must add the slice's 5% derate itself. Each output
+  has one clock-to-output arc, so the fast view gives no separate early
+  figure for hold.
+- Sign-off's timing listing keeps the worst path of each endpoint only, so
+  it can show a port with more margin than its worst path has (`dec_valid`
+  +193.8 ps against +120.7 ps at SS in r13); the integration notes quote
+  `make handoff`'s worst path of any port.
+- Four clock-tree buffers drive nothing (`delaybuf_41_clk`,
+  `clkbuf_4_15__f_u_lsu.ag_clk` and two on `u_miss.job_clk`, r13); they
+  were not traced to their cause.
 - Re-enabling the cache: the RTL registers the permission to issue memory
   operations one cycle late, so one memory operation can issue in the first
   core cycle after the CTRL write and run uncached beside the walk, where the
@@ -168,20 +175,31 @@ port's driver.
 the `shift` constraints are `constraints/iex_shift.sdc`.
 
 What was read in run r13's views (from the final database of the ECO hold
-stage):
+stage), by `make handoff` (`runs/r13_handoff.txt`):
 
 - LEF: `SIZE 190.08 BY 146.88`, the floorplan's die. VDD and VSS are pins on
-  M9 only (the M9 straps); the obstructions cover M1 to M9 over the whole
+  M9 only (64 straps each); the obstructions cover M1 to M9 over the whole
   outline, M8 included, so the chip reaches the supply from the Pad layer.
-  The signal pins' edges and layers were read in r12's LEF against the
-  floorplan (integration notes) and the floorplan stage has not changed
-  them; r13's signal pins were not read one by one.
+  Signal pins by edge: north 357 on M5 (`rdr_`, `dec_`), east 388 on M4
+  (`mem_`), south 104 on M5 (scan, clocks and resets, `ahb_`), west 213 on
+  M4 (`cpx_`), as the floorplan places them (integration notes).
 - Liberty: the clock pins' insertion (earliest to latest register, from the
   pin) is 401.7 to 494.3 ps (SS), 303.8 to 386.0 ps (TT) and 247.6 to
   324.8 ps (FF) for `clk`, and 49.1 to 54.4, 37.4 to 41.4 and 30.8 to
-  34.1 ps for `hclk`. The port arcs against the port budgets were read in
-  r12's views (integration notes), not in r13's.
-- The views carry no on-chip-variation derate (a weakness listed below).
+  34.1 ps for `hclk`. Every port arc meets its budget at its own corner,
+  counted from the mean register arrival from the pin (448.1, 336.3 and
+  273.1 ps for `clk`):
+
+  | Corner | Least setup margin | Least hold margin |
+  |---|---|---|
+  | SS | +159.9 ps (`mem_tlb_refill_valid` in) | +54.4 ps (`scan_in[7]`) |
+  | TT | +299.5 ps (`cpx_ret_valid` in) | +36.8 ps (`scan_in[7]`) |
+  | FF | +367.1 ps (`cpx_ret_valid` in) | +23.1 ps (`ahb_hwdata[1]`) |
+
+- The views carry no on-chip-variation derate and no input driver: against
+  the budgets their arcs read up to 110 ps more setup margin at SS and up to
+  44 ps more hold margin at FF than the slice's own timing with the sign-off
+  constraints (a weakness listed above).
 - Not read: the SPEF and netlist contents, the GDS view file itself (sign-off
   `drc` and `lvs` read `build/iex/6_final.gds`), the Liberty power tables.
 
@@ -199,6 +217,7 @@ under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make gds` | the flow on to the clock tree, routing, extraction, the ECO, ECO clean-up and ECO hold stages, finish, GDS and the placement and routed pictures |
 | `make views` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
 | `make signoff` | the flow to GDS and the views, every group of `signoff` (with `--record` into `runs/signoff.csv`), then the project's own checks whatever the verdict |
+| `make handoff` | after `make signoff`: the figures of the integration and rebank notes into `build/iex/reports/handoff.txt` (one timing session a corner) |
 | `make checks own-checks-fail` | runs each own check on a broken input and expects it to fail |
 | `make check-error-saturation` | the bench's long error-counter saturation run (about 2 minutes with its build) |
 
