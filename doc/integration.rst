@@ -8,9 +8,9 @@ of them, one in each core. These notes give what the chip provides at the
 slice's boundary and what it gets there. Port behaviour is specified in the
 Interface document.
 
-Measured figures come from run r13, a whole ``make signoff`` from a clean
+Measured figures come from run r14, a whole ``make signoff`` from a clean
 checkout. ``make handoff`` prints them again from any routed run, with the
-sign-off run's results beside it (excerpt in ``runs/r13_handoff.txt``).
+sign-off run's results beside it (excerpt in ``runs/r14_handoff.txt``).
 
 Outline and pins
 ================
@@ -19,7 +19,7 @@ The die is 190.08 x 146.88 um with the core 2.16 um inside each edge. The LEF
 obstructs M1 to M9 over the whole outline, so the chip routes nothing over the
 slice below the Pad layer. Every pin is 0.024 x 0.084 um, at least 0.192 um
 from the next and 5 um or more from a corner. Positions are along the edge from
-the die's lower-left corner, as read in r13's LEF.
+the die's lower-left corner, as read in r14's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ the die's lower-left corner, as read in r13's LEF.
      - Ports
      - Pins
      - Layer
-     - Run (r13)
+     - Run (r14)
    * - North
      - ``rdr_``, then ``dec_``
      - 357
@@ -63,7 +63,7 @@ Clocks
   slice.
 - In scan shift both clocks run at 100 MHz under the same names.
 - No clock is divided or generated inside the slice.
-- In r13 the four pins of the south run are ``clk`` at x = 124.09 um,
+- In r14 the four pins of the south run are ``clk`` at x = 124.09 um,
   ``rst_n`` at 124.28 um, ``hclk`` at 124.48 um and ``hresetn`` at
   124.67 um, all on M5. ``clk`` loads its driver with 15.3, 15.5 and 15.8 fF
   in the slow, typical and fast Liberty views, ``hclk`` with 3.8, 3.9 and
@@ -80,7 +80,7 @@ left out. Sign-off's own mean counts from the clock source through that
 driver. The Liberty views give the earliest and latest register from the pin,
 without a driver and without the 5% derate.
 
-.. list-table:: Clock insertion, run r13
+.. list-table:: Clock insertion, run r14
    :header-rows: 1
    :widths: 12 10 26 26 26
 
@@ -124,7 +124,7 @@ The twelve SRAM clock pins are clocked 491.6 to 519.5 ps after the source at
 SS (late edge), inside the registers' spread.
 
 The port registers must lie within 5% of the period (58.8 ps) of the mean. In
-r13 every ``clk`` port register does so, at most 45.1 ps from the mean at SS
+r14 every ``clk`` port register does so, at most 45.1 ps from the mean at SS
 (``mem_tlb_inval_ack``), 43.2 ps at TT and 42.4 ps at FF. Run r12 missed this
 at SS (61.9 ps, micro-TLB entry registers behind eleven delay buffers); since
 r13 the clock-tree stage moves such late branches ahead of their delay
@@ -136,7 +136,7 @@ Port timing
 Every interface is registered on both sides. The budgets are the delays
 outside the slice, counted from the mean clock arrival at its registers, and
 every minimum delay is 0 ps. The table adds the worst slack of any path from
-or to the ports in r13, setup at SS and hold at FF, in ``func``, as
+or to the ports in r14, setup at SS and hold at FF, in ``func``, as
 ``make handoff`` reads it with the sign-off parasitics and constraints.
 Sign-off's own listing keeps the worst path of each endpoint only, so it can
 show more margin at a port (``dec_valid`` +193.8 ps at SS, where a path from
@@ -150,8 +150,8 @@ it to the queue's ready register has +120.7 ps).
      - Clock
      - ``func``
      - ``shift``
-     - Setup at SS (r13)
-     - Hold at FF (r13)
+     - Setup at SS (r14)
+     - Hold at FF (r14)
    * - ``dec_valid``, ``dec_op`` in
      - ``clk``
      - 530 ps
@@ -225,7 +225,7 @@ it to the queue's ready register has +120.7 ps).
      - recovery +543.1 ps
      - removal +10.9 ps
 
-Input hold at FF has 4.6 to 11.0 ps of margin in r13. A neighbour's clock may
+Input hold at FF has 4.6 to 11.0 ps of margin in r14. A neighbour's clock may
 therefore lead the slice's mean arrival by no more than the neighbour's own
 clock-to-output and wire delay.
 
@@ -239,11 +239,11 @@ every output with 10 fF. The load is 50 um of M4 or M5 wire at 0.17 fF/um
 - A neighbour whose port register lies more than about 50 um of wire from the
   pin needs a repeater on its side, within that distance of the pin.
 - An input must be driven at the pin at least as strongly as by a BUFx4.
-  Input pins load their driver with 0.69 to 6.99 fF at SS in r13 (the
+  Input pins load their driver with 0.69 to 6.99 fF at SS in r14 (the
   largest on ``mem_fill_data[117]``), and ``scan_mode`` with 22 fF.
 - Every output other than the constant ones leaves the slice from a BUFx2,
   and every input that is read meets a BUFx2 first, except ``scan_mode``,
-  which goes to logic gates, and the clocks, which meet a BUFx12 (r13).
+  which goes to logic gates, and the clocks, which meet a BUFx12 (r14).
 - ``ahb_hrdata[31:16]`` and ``rdr_target[1:0]`` are constant 0 and share one
   tie cell. ``ahb_htrans[0]`` and ``ahb_hwdata[31:3]`` are not read.
 
@@ -292,14 +292,14 @@ landing.
   as the 0.95 x 0.95 um square where the two straps cross.
 
 The static drop limit of 2% per rail is the slice's own share, from the
-landings down. Run r13 uses 0.61% of it on VDD (4.27 mV, at the way 1 tag
+landings down. Run r14 uses 0.61% of it on VDD (4.27 mV, at the way 1 tag
 macro) and 0.48% on VSS (3.37 mV, at the way 0 tag macro), with the
 workload's power at TT and 0.7 V. The data macros read at most 2.56 and
 2.73 mV and the standard cells 1.51 and 1.50 mV. The drop in the chip's grid, its vias to M9 included, has a separate share,
 since the two add. The drop rests on the SRAMs' stated power and is an
 estimate.
 
-.. list-table:: Power, run r13
+.. list-table:: Power, run r14
    :header-rows: 1
    :widths: 40 60
 
@@ -319,7 +319,7 @@ estimate.
      - 1.55 mW, twelve macros at 0.129 mW of leakage in their views
        (estimate)
 
-The limit for both idle states is 15% of the load, and r13 meets it. The idle
+The limit for both idle states is 15% of the load, and r14 meets it. The idle
 check measures standard cells only, at the typical corner with the extracted
 parasitics.
 
@@ -384,7 +384,7 @@ overlapping and released in either order.
 Scan
 ====
 
-.. list-table:: Chains, run r13
+.. list-table:: Chains, run r14
    :header-rows: 1
    :widths: 14 14 14 58
 
@@ -457,7 +457,7 @@ Views delivered
      - One view for each of SS, TT and FF, each written in a session with
        only its own corner loaded, without a driver on the ports, in
        ``func`` only. The arcs carry no 5% derate and the inputs no driver.
-       Against the budgets, counted from the mean from the pin above, r13's
+       Against the budgets, counted from the mean from the pin above, r14's
        arcs read up to 110 ps more setup margin at SS and up to 44 ps more
        hold margin at FF than the slice's own timing with the sign-off
        constraints at the same ports, so a chip analysis must add the

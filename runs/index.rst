@@ -152,3 +152,14 @@ tool lines, the cause and the fix.
      - 0 router violations after the clean-up; DRC passes
      - 14,808.7 with macros
      - 68,763 without fill
+   * - r14
+     - 939123d (RTL of fac1136), clean checkout, one uninterrupted run
+     - whole ``make place`` and ``make signoff``: SIGNOFF PASS, 29 groups;
+       ``--release`` SIGNOFF PASS, 30 groups; every stage equals r13's
+     - +6.0 (sign-off, extracted)
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0 router violations after the clean-up; DRC passes
+     - 14,808.7 with macros
+     - 68,763 without fill

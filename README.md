@@ -7,54 +7,59 @@ file through a crossbar with full bypass, and executes them in two integer pipes
 and a load/store pipe with a 16-entry micro-TLB and a 16 KB four-way data cache
 in twelve SRAM macros. It is one flat block, `iex`, on ASAP7 at 850 MHz.
 
-<img src="runs/r13_final.png" alt="routed layout, run r13" width="650">
+<img src="runs/r13_final.png" alt="routed layout, runs r13 and r14" width="650">
 
 ## Targets and results
 
 The slice is signed off: `signoff run signoff/iex.toml --record` gives
 **SIGNOFF PASS** (29 groups passed; frozen, antenna, levels, faults and record
-not applicable) on run r13, a whole `make signoff` from a clean checkout with
-the locked limits copied. The flow ran at commit 061f794 through the ECO
-stage (RTL of fac1136; placement at 28616ab with the same stage inputs); the
-ECO clean-up and ECO hold stages, the final stage, GDS, views, the sign-off
-run and the own checks ran with 4edfe9f and 5a9e174 applied to that clone
-(`runs/r13_clean_signoff.rst` gives each step). The pending list is empty.
+not applicable) on run r14, one uninterrupted `make place NUM_CORES=8` and
+`make signoff NUM_CORES=14 ROUTE_THREADS=14 SIGNOFF_CORES=14` from a clean
+checkout of commit 939123d with the locked limits copied, in which every own
+check passed and `make signoff` exited with 0. `signoff run --release` on the
+same databases gives **SIGNOFF PASS** (30 groups). Every figure below is
+r14's (`runs/r14_clean_signoff.rst`); r14 repeats r13 stage for stage, so
+the r13 record and pictures stand for it too. The pending list is empty.
 Run names refer to `runs/index.rst`, where each run has its record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | met: WNS +6.0 ps at SS in func mode (sign-off, extracted), +644.9 ps in shift mode; +217.6 ps at TT, +294.7 ps at FF | r13 |
-| Hold and removal | 0 ps at FF, 8 ps uncertainty | met: +1.5 ps at FF, +11.7 ps at TT, +17.1 ps at SS, in both modes | r13 |
-| Port skew | 5% of the period (58.8 ps) | met: 45.1 ps at SS, 43.2 ps at TT, 42.4 ps at FF (latest `mem_tlb_inval_ack`, mean 473.0 ps at SS); r12 missed with 61.9 ps | r13 |
-| Clock slew | 60 ps | met: 43.2 ps at TT | r13 |
-| Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload`, r13 |
-| Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use`, r13 |
-| Size | about 50,000 instances (estimate) | 56,666 logic cells after synthesis, 68,763 instances routed without fill | r13 |
-| Starting utilization, aspect | 50%, 1.3:1 | 49.7%, core 185.76 x 142.56 um (1.303:1), fixed in the floorplan stage; 55.9% after routing | r13 |
-| Die area | 27,640 to 27,920 um2 | met: 27,919 um2 (190.08 x 146.88 um) | sign-off `goals`, r13 |
-| Idle standard-cell power | at most 15% of full load | 7.5% in both idle windows (1.375 mW against 18.277 mW) | `make check-idle-power`, r13 |
-| SLVT share | at most 25% of cells | 0% | `make check-slvt-share`, r13 |
-| Power grid | M8 and M9 | M9 straps 0.95 um, a strap of each net every 2.9 um; M8 straps 0.288 um over the rails, a pair every 5.4 um | `flow/pdn.tcl`, r13 |
-| Static IR drop | 2% per rail | met: 0.61% (4.27 mV) on VDD, 0.48% (3.37 mV) on VSS | sign-off `ir`, r13 |
-| Power | measured | 45.4 mW in the workload, 36.5 mW of it in the SRAMs (Liberty and the specification's addition) | sign-off `power`, r13 |
-| Routing | no router violation | met: 0 after the ECO clean-up stage (the ECO stage's router had left 155 markers) | r13 |
-| Gate-level simulation | every run on both netlists | 24 of 24 | r13 |
-| DRC | no class of error beyond a stock block's | met in the 60 of 300 windows drawn | r13 |
-| LVS, equivalence | pass | pass | r13 |
-| Coverage | 90% of lines and branches | 99.80% of lines, 98.98% of branches | r13 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20; the five survivors are listed with their reasons in the specification | r13 |
-| Four-state run | no control output unknown after reset | passes (903 samples) | `make check-four-state`, r13 |
-| Scan | full scan, 8 chains (7 clk, 1 hclk) | 7,449 flops in 8 chains, shift simulation passes | `make check-scan-shift`, r13 |
-| Clock figures | measured | `clk` insertion 467.9 to 559.9 ps at SS (skew 92.0 ps; r12 116.2 ps), 245.8 to 311.0 ps at FF; `hclk` skew 3.5 ps; each level of the latest and earliest path in the run record | `make check-clock-figures`, r13 |
-| Error counter saturation (mutant 14) | the counter stops at 0xFFFF | passes: 0xFFFF after 65,536 errors | `make check-error-saturation`, r13 |
+| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | met: WNS +6.0 ps at SS in func mode (sign-off, extracted), +644.9 ps in shift mode; +217.6 ps at TT, +294.7 ps at FF | r14 |
+| Hold and removal | 0 ps at FF, 8 ps uncertainty | met: +1.5 ps at FF, +11.7 ps at TT, +17.1 ps at SS, in both modes | r14 |
+| Port skew | 5% of the period (58.8 ps) | met: 45.1 ps at SS, 43.2 ps at TT, 42.4 ps at FF (latest `mem_tlb_inval_ack`, mean 473.0 ps at SS); r12 missed with 61.9 ps | r14 |
+| Clock slew | 60 ps | met: 43.2 ps at TT | r14 |
+| Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload`, r14 |
+| Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use`, r14 |
+| Size | about 50,000 instances (estimate) | 56,666 logic cells after synthesis, 68,763 instances routed without fill | r14 |
+| Starting utilization, aspect | 50%, 1.3:1 | 49.7%, core 185.76 x 142.56 um (1.303:1), fixed in the floorplan stage; 55.9% after routing | r14 |
+| Die area | 27,640 to 27,920 um2 | met: 27,919 um2 (190.08 x 146.88 um) | sign-off `goals`, r14 |
+| Idle standard-cell power | at most 15% of full load | 7.5% in both idle windows (1.375 mW against 18.277 mW) | `make check-idle-power`, r14 |
+| SLVT share | at most 25% of cells | 0% | `make check-slvt-share`, r14 |
+| Power grid | M8 and M9 | M9 straps 0.95 um, a strap of each net every 2.9 um; M8 straps 0.288 um over the rails, a pair every 5.4 um | `flow/pdn.tcl`, r14 |
+| Static IR drop | 2% per rail | met: 0.61% (4.27 mV) on VDD, 0.48% (3.37 mV) on VSS | sign-off `ir`, r14 |
+| Power | measured | 45.4 mW in the workload, 36.5 mW of it in the SRAMs (Liberty and the specification's addition) | sign-off `power`, r14 |
+| Routing | no router violation | met: 0 after the ECO clean-up stage (the ECO stage's router had left 155 markers) | r14 |
+| Gate-level simulation | every run on both netlists | 24 of 24 | r14 |
+| DRC | no class of error beyond a stock block's | met in the 60 of 300 windows drawn | r14 |
+| LVS, equivalence | pass | pass | r14 |
+| Coverage | 90% of lines and branches | 99.80% of lines, 98.98% of branches | r14 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20; the five survivors are listed with their reasons in the specification | r14 |
+| Four-state run | no control output unknown after reset | passes (903 samples) | `make check-four-state`, r14 |
+| Scan | full scan, 8 chains (7 clk, 1 hclk) | 7,449 flops in 8 chains, shift simulation passes | `make check-scan-shift`, r14 |
+| Clock figures | measured | `clk` insertion 467.9 to 559.9 ps at SS (skew 92.0 ps; r12 116.2 ps), 245.8 to 311.0 ps at FF; `hclk` skew 3.5 ps; each level of the latest and earliest path in the run record | `make check-clock-figures`, r14 |
+| Error counter saturation (mutant 14) | the counter stops at 0xFFFF | passes: 0xFFFF after 65,536 errors | `make check-error-saturation`, r14 |
 
 ## Release 1.0
 
-Release 1.0 is run r13: the RTL of fac1136 and the flow of commit 5a9e174 as
-applied in r13's clone (see above), with the views of `make views` and the
-notes in `doc/` on r13's figures (`make handoff`, `runs/r13_handoff.txt`). `signoff run
-signoff/iex.toml --record` gave SIGNOFF PASS on r13's databases.
-`signoff run signoff/iex.toml --release` on the same databases, after the recorded run, gave **SIGNOFF PASS** (30 groups passed, `record` included; frozen, antenna, levels and faults not applicable; 1,728 s).
+Release 1.0 is run r14 at commit 939123d: the RTL of fac1136, the flow and
+constraints of that commit, the views of `make views`, and the notes in
+`doc/` on r14's figures (`make handoff`, `runs/r14_handoff.txt`).
+`signoff run signoff/iex.toml --record` gave SIGNOFF PASS on r14's
+databases, and `signoff run signoff/iex.toml --release` on the same
+databases, after the recorded run, gave **SIGNOFF PASS** (30 groups passed,
+`record` included with 29 figures within 2%; frozen, antenna, levels and
+faults not applicable; 1,496 s). Later commits add `make handoff` and
+change the notes, the README and the run records only.
 
 To rebuild it from a clean checkout:
 
@@ -63,9 +68,11 @@ To rebuild it from a clean checkout:
     make place NUM_CORES=8
     make signoff NUM_CORES=14 ROUTE_THREADS=14 SIGNOFF_CORES=14
     signoff run signoff/iex.toml --release
+    make handoff
 
-Placement at 8 threads gave the same cells' positions in r12 and r13; other
-thread counts can place differently.
+Placement at 8 threads gave the same cells' positions in r12, r13 and r14,
+and r14 repeated r13 in every stage; other thread counts can place
+differently.
 
 ## RTL freeze
 
@@ -80,9 +87,13 @@ its commit. CI runs coverage with the bench and the mutants.
 
 Closed:
 
+- one uninterrupted `make signoff` from a clean checkout at one commit
+  (r14) with SIGNOFF PASS, every own check passing, and the release run's
+  SIGNOFF PASS
 - the specification, the interface (every port and register in tables, and
-  the outcome wherever requests meet), the rebank note, the integration notes
-  and the review table in `doc/`
+  the outcome wherever requests meet), the rebank note and the integration
+  notes on r14's measured figures (`make handoff`), and the review table in
+  `doc/`
 - the full-size RTL (frozen), the reference model and the twelve-run
   testbench; all runs pass on the RTL and on both netlists, and coverage and
   mutants meet their bars
@@ -98,25 +109,30 @@ Closed:
   of their delay buffer, and the micro-TLB's entry registers are no longer
   the latest port registers
 - SRAM clock pins within the SRAM's slew tables (ICGx3 gates)
-- layout pictures by unit, a drop map, and CI in about 16 minutes
+- layout pictures by unit, a drop map, and CI in about 17 minutes
 - the own checks (four-state run, SLVT share, idle power, clock figures with
   each level of the clock path, scan shift, error counter saturation), each
   shown to fail on a broken input
 
 Open:
 
-- Clock insertion is 468 to 560 ps at SS (r13), about 45% of the period;
+- Clock insertion is 468 to 560 ps at SS (r14), about 45% of the period;
   most of it is the tree builder's delay-buffer padding of the free branches
   to the depth of the gated ones (specification, Clock tree). Fewer gate
   levels would shorten it at some cost in idle power (7.5% against 15%), an
   RTL change after the freeze that has not been made.
 - The M8 straps meet the limit but change the drop by 0.01 mV: the SoC feeds
   every M9 strap at the same rows, so little current flows between them.
-- The ECO stage's own router can stop with markers after a DRT-1231 restart
-  (r13); the clean-up and hold stages that follow it are what closed r13.
+- The ECO stage's own router stops with 155 markers after a DRT-1231
+  restart (r13 and r14); the clean-up stage that follows it removes them.
   Hold at FF is met by 1.5 ps at sign-off, less than the 4 to 6 ps that a
-  block can lose in flat timing at the top; the ECO hold stage swaps Vt only
-  and holds no margin.
+  block can lose in flat timing at the top. The ECO hold stage now aims at a
+  5 ps margin, but it swaps Vt only, and no cell on the last path can still
+  move from LVT to RVT within its 30 ps setup margin; a delay cell on that
+  scan path, with an ECO route, has not been tried.
+- The ECO hold stage's closing timing lines read setup -636.4 ps at SS after
+  a round without swaps at 14 threads (r14), where the final stage and
+  sign-off read +6.0 ps on its database; the cause was not found.
 
 Weaknesses found and not removed:
 
@@ -126,16 +142,16 @@ Weaknesses found and not removed:
 - The bench answers a redirect only four cycles after it leaves.
 - The Liberty views carry no on-chip-variation derate: an arc reads up to
   110 ps more setup margin and 44 ps more hold margin against its port
-  budget than the slice's own timing finds at the same port (r13, integration
+  budget than the slice's own timing finds at the same port (r14, integration
   notes). A chip analysis must add the slice's 5% derate itself. Each output
   has one clock-to-output arc, so the fast view gives no separate early
   figure for hold.
 - Sign-off's timing listing keeps the worst path of each endpoint only, so
   it can show a port with more margin than its worst path has (`dec_valid`
-  +193.8 ps against +120.7 ps at SS in r13); the integration notes quote
+  +193.8 ps against +120.7 ps at SS in r14); the integration notes quote
   `make handoff`'s worst path of any port.
 - Four clock-tree buffers drive nothing (`delaybuf_41_clk`,
-  `clkbuf_4_15__f_u_lsu.ag_clk` and two on `u_miss.job_clk`, r13); they
+  `clkbuf_4_15__f_u_lsu.ag_clk` and two on `u_miss.job_clk`, r13 and r14); they
   were not traced to their cause.
 - Re-enabling the cache: the RTL registers the permission to issue memory
   operations one cycle late, so one memory operation can issue in the first
@@ -174,8 +190,8 @@ port's driver.
 `make views` writes no SDC for `shift`, and every Liberty view is of `func`;
 the `shift` constraints are `constraints/iex_shift.sdc`.
 
-What was read in run r13's views (from the final database of the ECO hold
-stage), by `make handoff` (`runs/r13_handoff.txt`):
+What was read in run r14's views (from the final database of the ECO hold
+stage), by `make handoff` (`runs/r14_handoff.txt`):
 
 - LEF: `SIZE 190.08 BY 146.88`, the floorplan's die. VDD and VSS are pins on
   M9 only (64 straps each); the obstructions cover M1 to M9 over the whole
@@ -221,9 +237,9 @@ under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make checks own-checks-fail` | runs each own check on a broken input and expects it to fail |
 | `make check-error-saturation` | the bench's long error-counter saturation run (about 2 minutes with its build) |
 
-CI takes about 16 minutes: a clean-clone trial of `.ci/run` at commit 9802e5f
+CI takes 16 to 18 minutes: a clean-clone trial of `.ci/run` at commit 9802e5f
 (`env -i`, empty HOME, `nice 19`, beside the clock-tree stage of run r13)
-passed in 952 s. Synthesis (349 s) and the early sign-off run (109 s) are
+passed in 952 s, and the CI run on main at fe6d7af passed in 1,044 s. Synthesis (349 s) and the early sign-off run (109 s) are
 the longest steps; the quick placement took 130 + 170 s, where r12's CI spent
 1,839 s in timing-driven global placement alone.
 
@@ -231,5 +247,5 @@ the longest steps; the quick placement took 130 + 170 s, where r12's CI spent
 `signoff/iex.power.toml`, the sign-off power sources, is generated by the
 power-grid stage (`flow/pdn.tcl`) and held to it by the `rebuilt` group.
 `runs/signoff.csv` is written by `signoff run --record`; the committed copy
-comes from run r13. `runs/r13_drop.png` is drawn by `scripts/drop_map.py`
+comes from run r14 (equal to r13's). `runs/r13_drop.png` is drawn by `scripts/drop_map.py`
 from the sign-off `ir` group's voltage lists.
