@@ -50,9 +50,11 @@ extraction 227, hold 151, final 405, GDS 22, pictures 15, views 278
 The ECO hold stage's own closing line reads setup -636.4 ps at SS and
 -363.9 ps at FF after its second round, which swapped nothing. The final
 stage, reading the stage's database in a new session, gives +6.0 ps, and so
-does sign-off. The same script at 4 threads on r13's clean-up database closed
-at +6.0 ps. The stage's closing figures are therefore not trusted after a
-round without swaps at 14 threads; the cause was not found.
+does sign-off. The same script on r14's clean-up database, run again after
+the release at 14 threads and at 6 threads, closed at +6.0 ps with the same
+two swaps, so the misreading did not repeat. Its cause was not found, and
+the stage's closing figures are not relied on; the final stage times the
+database afresh.
 
 Sign-off
 --------
@@ -144,6 +146,6 @@ Not checked
 - The ECO hold stage holds no margin on this path: every cell on it that
   could move to RVT already has, so hold at FF stays at +1.5 ps, under the
   4 to 6 ps that a block can lose in flat timing at the top.
-- The hold stage's closing figures after a round without swaps (above).
+- The hold stage's closing figures, which misread setup once (above).
 - The GDS view file, SPEF and netlist contents and the Liberty power tables
   were not read.

@@ -132,7 +132,8 @@ Open:
   scan path, with an ECO route, has not been tried.
 - The ECO hold stage's closing timing lines read setup -636.4 ps at SS after
   a round without swaps at 14 threads (r14), where the final stage and
-  sign-off read +6.0 ps on its database; the cause was not found.
+  sign-off read +6.0 ps on its database; two later sessions on the same
+  database read +6.0 ps, and the cause was not found.
 
 Weaknesses found and not removed:
 
