@@ -240,7 +240,9 @@ under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` is signed off.
 
 CI takes 16 to 18 minutes: a clean-clone trial of `.ci/run` at commit 9802e5f
 (`env -i`, empty HOME, `nice 19`, beside the clock-tree stage of run r13)
-passed in 952 s, and the CI run on main at fe6d7af passed in 1,044 s. Synthesis (349 s) and the early sign-off run (109 s) are
+passed in 952 s, the CI run on main at fe6d7af passed in 1,044 s, and a
+clean-clone trial at 3530437 (the same way, beside nothing heavier than a
+timing session) passed in 992 s. Synthesis (349 s) and the early sign-off run (109 s) are
 the longest steps; the quick placement took 130 + 170 s, where r12's CI spent
 1,839 s in timing-driven global placement alone.
 
