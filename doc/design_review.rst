@@ -9,10 +9,10 @@ test or run that covers it. Rows DR-1 to DR-16 come from the first review and
 R2-1 to R2-6 from the second. Every fix is part of the Specification.
 
 Bench runs are named by their plusargs (``test=miss``). The bench runs, the
-four-state Icarus run and the placed timing at the slow corner have been run
-(runs r02 and r03). The gate-level runs and the other sign-off checks named here
-have not been run yet. The run table in ``runs/`` records each run as it is
-made.
+four-state Icarus run, the gate-level runs and the other sign-off checks named
+here all ran and passed in run r14, the clean-checkout run of the release
+(``runs/r14_clean_signoff.rst``); the placed timing at the slow corner was
+first read in runs r02 and r03. The run table in ``runs/`` records each run.
 
 .. list-table::
    :header-rows: 1
