@@ -1196,12 +1196,12 @@ levels of its tree. The delay buffers pad the free branches to the depth of
 the gated ones, so the insertion follows the deepest gate hierarchy. The
 late-branch step removes only the padding that overshoots. In run r13, with
 that step and the SRAM gates at ICGx3, the registers' arrival spans 467.9 to
-559.9 ps (skew 92.0 ps, against 116.2 ps in r12); the latest register now
-hangs on the free register tree behind ten delay buffers (231 ps), and the
-earliest behind six and the DC gate. Fewer gate
+559.9 ps (skew 92.0 ps, against 116.2 ps in r12), and run r14 repeats it;
+the latest register now hangs on the free register tree behind ten delay
+buffers (231 ps), and the earliest behind six and the DC gate. Fewer gate
 levels, for example no per-entry gates in the micro-TLB, would shorten the
-tree at some cost in idle power, for which r12 measured 7.8% against the 15%
-limit; that is an RTL change after the freeze and has not been made.
+tree at some cost in idle power, for which r14 measured 7.5% against the 15%
+limit. That is an RTL change after the freeze and has not been made.
 
 Hard paths
 ----------
