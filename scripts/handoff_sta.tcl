@@ -44,7 +44,7 @@ if {[sta::unit_scale_abbrev_suffix time] ne "ps" || [sta::unit_scale_abbrev_suff
   error "handoff_sta: the Liberty units are not ps and fF"
 }
 
-# HELPERS
+# REPORT LINES AND UNITS
 set scene [sta::cmd_scene]
 set report {}
 proc put {text} {
