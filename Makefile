@@ -19,9 +19,9 @@ FLOW_SDC = constraints/iex_func.sdc
 ROUTE_THREADS ?= 8
 PLACE_MODE ?= full
 
-.PHONY: all setup synth floorplan pdn scan place cts route eco final gds image signoff views handoff ir ci ci-flow ci-function checks \
+.PHONY: all setup synth floorplan pdn scan place cts route eco final gds image signoff views handoff digests ir ci ci-flow ci-function checks \
         check-floorplan check-withdrawn check-unconstrained check-unmatched check-illegal-macro \
-        check-unconnected-supply check-floorplan-fails check-scan-chains-fail FORCE
+        check-unconnected-supply check-floorplan-fails check-scan-chains-fail check-unloaded-buffer FORCE
 
 all: gds
 
@@ -168,7 +168,8 @@ $(BUILD)/5_eco_clean.odb: $(STAMPS)/eco_clean
 	$(call run,env ROUTE_THREADS=$(ROUTE_THREADS) INPUT_DB=$(BUILD)/5_eco.odb OUTPUT_DB=$@ \
 	  openroad -exit -no_init flow/eco_clean.tcl,5_eco_clean)
 
-# Paths that miss hold after the clean-up get slower cells, on fresh parasitics.
+# Paths under the margins after the clean-up get other cells, on fresh
+# parasitics, and delay cells where no swap is left.
 $(STAMPS)/extract_clean: $(BUILD)/5_eco_clean.odb FORCE
 	$(call stamp,build/platform/setup.done flow/extract.tcl flow/corners.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
 
@@ -177,10 +178,10 @@ $(BUILD)/5_eco_clean.spef: $(STAMPS)/extract_clean
 	  openroad -exit -no_init flow/extract.tcl,5_extract_clean)
 
 $(STAMPS)/eco_hold: $(BUILD)/5_eco_clean.spef FORCE
-	$(call stamp,build/platform/setup.done flow/eco_hold.tcl flow/corners.tcl flow/checks.tcl $(FLOW_SDC) $(BUILD)/5_eco_clean.odb $<,$(VT_LIST) $(MACROS))
+	$(call stamp,build/platform/setup.done flow/eco_hold.tcl flow/extract.tcl flow/corners.tcl flow/dont_use.tcl flow/checks.tcl $(FLOW_SDC) $(BUILD)/5_eco_clean.odb $<,$(VT_LIST) $(MACROS))
 
 $(BUILD)/5_eco_hold.odb: $(STAMPS)/eco_hold
-	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/5_eco_clean.odb SPEF=$(BUILD)/5_eco_clean.spef OUTPUT_DB=$@ \
+	$(call run,env SDC=$(FLOW_SDC) ROUTE_THREADS=$(ROUTE_THREADS) INPUT_DB=$(BUILD)/5_eco_clean.odb SPEF=$(BUILD)/5_eco_clean.spef OUTPUT_DB=$@ \
 	  openroad -exit -no_init flow/eco_hold.tcl,5_eco_hold)
 
 eco: $(BUILD)/5_eco_hold.odb
@@ -304,7 +305,11 @@ check-scan-chains-fail: $(BUILD)/3_place.odb
 	$(call expect_failure,env FLOORPLAN_DB=$(BUILD)/2_floorplan.odb PLACED_DB=$(CHECKS)/scan_chain.odb SCAN_CHAINS=$(SCAN_CHAINS) \
 	  openroad -exit -no_init scripts/check_floorplan.tcl,scan chain)
 
-checks: check-withdrawn check-unconstrained check-unmatched check-illegal-macro \
+check-unloaded-buffer: $(BUILD)/3_place.odb
+	$(call expect_failure,env DB=$< BREAK=unloaded_buffer CHECK=loads \
+	  openroad -exit -no_init scripts/flow_check.tcl,buffers that drive nothing)
+
+checks: check-unloaded-buffer check-withdrawn check-unconstrained check-unmatched check-illegal-macro \
         check-unconnected-supply check-floorplan-fails check-scan-chains-fail
 
 # SIGN-OFF
@@ -326,10 +331,6 @@ signoff: gds views
 VIEWS = $(BUILD)/views
 VIEW_CORNERS = slow typical fast
 
-$(VIEWS)/$(TOP)_func.sdc: $(FLOW_SDC)
-	@mkdir -p $(@D)
-	cp $< $@
-
 $(VIEWS)/$(TOP)_func_undriven.sdc: $(FLOW_SDC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
@@ -339,9 +340,15 @@ $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v: $(BUILD)/6_final.odb flow/views.tcl
 	@mkdir -p $(VIEWS)
 	$(call run,env VIEW=abstract VIEWS=$(VIEWS) INPUT_DB=$< openroad -exit -no_init flow/views.tcl,views_abstract)
 
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_func_undriven.sdc flow/views.tcl
+# Each input of a Liberty view is characterized at the slew that sign-off's
+# driving cell gives it.
+$(BUILD)/$(TOP)_%_transitions.sdc: $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(FLOW_SDC) flow/views.tcl
+	$(call run,env VIEW=transitions TIMING_CORNERS=$* VIEWS=$(VIEWS) INPUT_DB=$< SDC=$(FLOW_SDC) OUTPUT=$@ \
+	  openroad -exit -no_init flow/views.tcl,views_transitions_$*)
+
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/6_final.odb $(VIEWS)/$(TOP)_func_undriven.sdc $(BUILD)/$(TOP)_%_transitions.sdc flow/views.tcl
 	$(call run,env VIEW=liberty TIMING_CORNERS=$* VIEWS=$(VIEWS) INPUT_DB=$< SDC=$(VIEWS)/$(TOP)_func_undriven.sdc \
-	  openroad -exit -no_init flow/views.tcl,views_liberty_$*)
+	  TRANSITIONS=$(BUILD)/$(TOP)_$*_transitions.sdc openroad -exit -no_init flow/views.tcl,views_liberty_$*)
 
 # The kit has one set of extraction rules, so every corner shares one extraction.
 $(VIEWS)/$(TOP)_%.spef: $(BUILD)/6_final.odb
@@ -352,7 +359,7 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_func.sdc \
+views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v sdc-views \
        $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).spef)
 
 # HAND-OFF FIGURES
@@ -373,8 +380,31 @@ $(REPORTS)/handoff.txt: $(foreach corner,SS TT FF,$(REPORTS)/handoff_sta_$(corne
 	python3 scripts/handoff_figures.py --signoff $(SIGNOFF_OUT) --views $(VIEWS) --reports $(REPORTS) \
 	  --sta-reports $(REPORTS) --config signoff/iex.limits.toml signoff/iex.toml --design $(DESIGN_JSON) > $@
 
-handoff: $(REPORTS)/handoff.txt
+$(REPORTS)/liberty_vs_sta.txt: $(foreach corner,SS TT FF,$(REPORTS)/handoff_sta_$(corner).txt) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) scripts/liberty_vs_sta.py $(FLOW_SDC)
+	python3 scripts/liberty_vs_sta.py --views $(VIEWS) --sta-reports $(REPORTS) --sdc $(FLOW_SDC) > $@.new \
+	  || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+handoff: $(REPORTS)/handoff.txt $(REPORTS)/liberty_vs_sta.txt
+
+# STAGE DIGESTS
+# A hash of each stage database's cells and places and of its wires, so that
+# two builds can be compared stage by stage.
+STAGE_DBS = 2_floorplan 2_pdn 2_scan 3_1_place_global 3_2_scan_stitch 3_place 4_cts 5_route 5_eco 5_eco_clean \
+            5_eco_hold 6_final
+
+digests: $(foreach stage,$(STAGE_DBS),$(BUILD)/$(stage).odb) scripts/stage_digest.tcl
+	@rm -f $(REPORTS)/stage_digests.txt
+	@for stage in $(STAGE_DBS); do \
+	  env DB=$(BUILD)/$$stage.odb openroad -exit -no_init scripts/stage_digest.tcl > $(LOGS)/digest_$$stage.log 2>&1 \
+	    || { tail -5 $(LOGS)/digest_$$stage.log; exit 1; }; \
+	  tail -1 $(LOGS)/digest_$$stage.log | grep "^$$stage.odb: " >> $(REPORTS)/stage_digests.txt \
+	    || { echo "digest of $$stage: no result line"; exit 1; }; \
+	done
+	@cat $(REPORTS)/stage_digests.txt
 
 include scripts/checks.mk
+include scripts/views.mk
 
 .DELETE_ON_ERROR:

@@ -111,3 +111,19 @@ proc read_flow_constraints {file} {
   set_false_path -setup -from [get_ports scan_en]
   check_constraints
 }
+
+# Every buffer and inverter drives a pin or a port.
+proc check_loads {} {
+  set unloaded {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || (![llength [$output getBTerms]] && [llength [$output getITerms]] < 2)} {
+      lappend unloaded [$inst getName]
+    }
+  }
+  if {[llength $unloaded]} {
+    error "buffers that drive nothing: [join $unloaded {, }]"
+  }
+  puts "check_loads: every buffer and inverter drives a load"
+}

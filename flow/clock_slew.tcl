@@ -159,3 +159,29 @@ proc balance_clock_siblings {margin channel} {
   puts $channel "clock slew: [llength $::clock_slew_siblings] buffers beside a clock buffer, $moved moved behind it"
   return $moved
 }
+
+# A clock buffer whose every sink went to new buffers beside it, and a delay
+# buffer that fed only such a buffer, are left driving nothing. They go, until
+# none is left.
+proc remove_unloaded_buffers {channel} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ([llength [$output getBTerms]] || [llength [$output getITerms]] > 1)} continue
+      puts $channel "clock slew: [$inst getName] drives nothing, removed"
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts $channel "clock slew: $removed buffers without loads removed"
+  return $removed
+}

@@ -153,6 +153,8 @@ estimate_parasitics -placement
 # register from 79.9 to 69.9 ps after the mean on the placement estimate at
 # the slow corner (68.4 ps before any split), with the same worst clock pin.
 balance_clock_siblings 20.0 $channel
+remove_unloaded_buffers $channel
+check_loads
 detailed_placement
 # The clocks are set again for the buffers that moved.
 read_flow_constraints $::env(SDC)

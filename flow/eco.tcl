@@ -105,14 +105,17 @@ proc swap_slow_paths {margin} {
 # On the extracted parasitics. The swaps come ahead of the incremental global
 # route, which would otherwise take their nets' wires at its end. A net that
 # the repair adds has no parasitics until the next extraction (EST-0027), which
-# the margins of the hold repair allow for.
-set setup_margin 5
+# the margins of the hold repair allow for. A rebuild on another machine
+# routed differently and left 104 paths under 10 ps of hold at the fast
+# corner after a 5 ps margin here, one of them at -2.3 ps at sign-off, so both
+# margins are 10 ps.
+set setup_margin 10
 while {[sta::worst_slack -corner slow -max] < $setup_margin && [swap_slow_paths $setup_margin]} {}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 repair_design
-repair_timing -hold -setup_margin $setup_margin -hold_margin 5 -max_buffer_percent 2
+repair_timing -hold -setup_margin $setup_margin -hold_margin 10 -max_buffer_percent 2
 timing_summary "repaired, before routing"
 
 # LEGALIZE WHAT CHANGED

@@ -13,10 +13,10 @@ BENCH_FILES := $(call design," ".join(d["bench"]["files"]))
 .PHONY: own-checks own-checks-fail check-four-state check-four-state-fails check-slvt-share check-slvt-share-fails \
         check-idle-power check-idle-power-fails check-clock-figures check-clock-figures-dry-run \
         check-clock-figures-fails check-scan-shift check-scan-shift-fails check-error-saturation \
-        check-error-saturation-fails
+        check-error-saturation-fails check-loads
 
 own-checks: check-four-state check-slvt-share check-idle-power check-clock-figures check-scan-shift \
-            check-error-saturation
+            check-error-saturation check-loads
 
 own-checks-fail: check-four-state-fails check-slvt-share-fails check-idle-power-fails check-clock-figures-fails \
                  check-scan-shift-fails check-error-saturation-fails
@@ -105,6 +105,11 @@ check-idle-power-fails:
 	@grep -q '^idle .*/load.vcd$$' $(LOADED)/windows.txt || { echo "$@: no loaded idle window"; exit 1; }
 	$(call expect_own_failure,env DB=$(IDLE_POWER)/design.odb WINDOWS=$(LOADED)/windows.txt SDC=$(FLOW_SDC) \
 	  SCOPE=idle_power_dump/bench/dut $(OPENROAD) scripts/idle_power/power.tcl,above the limit)
+
+# LOADS
+# Every buffer and inverter of the newest layout drives a pin or a port.
+check-loads:
+	env DB=$(LAYOUT_DB) CHECK=loads NUM_CORES=4 openroad -exit -no_init scripts/flow_check.tcl
 
 # CLOCK FIGURES
 TREE_SPEF = $(if $(filter %6_final.odb,$(TREE_DB)),$(FINAL_SPEF))

@@ -43,6 +43,18 @@ switch [expr {[info exists ::env(BREAK)] ? $::env(BREAK) : ""}] {
       }
     }
   }
+  unloaded_buffer {
+    foreach inst [$block getInsts] {
+      if {[string match BUFx2_* [[$inst getMaster] getName]]} {
+        foreach term [[[$inst findITerm Y] getNet] getITerms] {
+          if {[$term isInputSignal]} {
+            $term disconnect
+          }
+        }
+        break
+      }
+    }
+  }
   default {
     error "unknown damage $::env(BREAK)"
   }
@@ -63,5 +75,8 @@ switch $::env(CHECK) {
   }
   supplies {
     check_supplies
+  }
+  loads {
+    check_loads
   }
 }

@@ -191,9 +191,11 @@ def report_liberty(views, corner, entries, periods, means, out):
     # Margins against the budgets, counted from the mean register arrival
     # behind the pin: an input's setup arc must leave the period minus the
     # budget, its hold arc must end before the mean arrival (minimum delay 0),
-    # and an output's arc into 10 fF plus its budget must fit in the period.
+    # and an output's arc plus its budget must fit in the period. The output
+    # arc is read at 10 fF plus the pin's own capacitance, which OpenSTA adds
+    # to the net at the chip.
     rows = {}
-    for name, (direction, _, arcs) in pins.items():
+    for name, (direction, capacitance, arcs) in pins.items():
         if name in ("clk", "hclk"):
             continue
         for kind, related, tables in arcs:
@@ -214,10 +216,11 @@ def report_liberty(views, corner, entries, periods, means, out):
                 margin = mean - max(tables["rise_constraint"] + tables["fall_constraint"])
                 check = "input hold"
             elif kind == "rising_edge":
-                late = max(interpolate(loads, tables[edge], 10.0) for edge in ("cell_rise", "cell_fall"))
-                early = min(interpolate(loads, tables[edge], 10.0) for edge in ("cell_rise", "cell_fall"))
+                late = max(interpolate(loads, tables[edge], 10.0 + capacitance) for edge in ("cell_rise", "cell_fall"))
+                early = min(interpolate(loads, tables[edge], 10.0 + capacitance) for edge in ("cell_rise", "cell_fall"))
                 key = (prefix_of(name), "output hold", related)
-                rows[key] = min(rows.get(key, (1e9, ""))[0], early - mean), name
+                if key not in rows or early - mean < rows[key][0]:
+                    rows[key] = (early - mean, name)
                 margin = period + mean - late - budget
                 check = "output setup"
             else:
@@ -225,7 +228,7 @@ def report_liberty(views, corner, entries, periods, means, out):
             key = (prefix_of(name), check, related)
             if key not in rows or margin < rows[key][0]:
                 rows[key] = (margin, name)
-    out("  margins of the Liberty arcs against the budgets (no derate, no input driver):")
+    out("  margins of the Liberty arcs against the budgets (no derate, no uncertainty, no driver delay):")
     for (prefix, check, related), (margin, name) in sorted(rows.items()):
         out(f"    {prefix:10s} {check:13s} {related:5s} {margin:+8.1f} ps  ({name})")
 

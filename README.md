@@ -11,16 +11,22 @@ in twelve SRAM macros. It is one flat block, `iex`, on ASAP7 at 850 MHz.
 
 ## Targets and results
 
-The slice is signed off: `signoff run signoff/iex.toml --record` gives
-**SIGNOFF PASS** (29 groups passed; frozen, antenna, levels, faults and record
-not applicable) on run r14, one uninterrupted `make place NUM_CORES=8` and
-`make signoff NUM_CORES=14 ROUTE_THREADS=14 SIGNOFF_CORES=14` from a clean
-checkout of commit 939123d with the locked limits copied, in which every own
-check passed and `make signoff` exited with 0. `signoff run --release` on the
-same databases gives **SIGNOFF PASS** (30 groups). Every figure below is
-r14's (`runs/r14_clean_signoff.rst`); r14 repeats r13 stage for stage, so
-the r13 record and pictures stand for it too. The pending list is empty.
-Run names refer to `runs/index.rst`, where each run has its record.
+The slice is not signed off from a clean checkout in general. Run r14, one
+uninterrupted `make place NUM_CORES=8` and `make signoff NUM_CORES=14
+ROUTE_THREADS=14 SIGNOFF_CORES=14` from a clean checkout of commit 939123d
+with the locked limits copied, gave **SIGNOFF PASS** (29 groups passed;
+frozen, antenna, levels, faults and record not applicable), and
+`signoff run --release` on its databases gave SIGNOFF PASS (30 groups). A
+rebuild of the same release in the same way on another machine of the same
+kind (from d24953f, the flow of 939123d) gave **SIGNOFF FAIL**: hold at FF
+missed by 2.3 ps in both modes on one scan path (`m_issue_ok` to
+`gen_pipe[0].u_pipe.hold/SI`, 1 of 15,732 endpoints), where r14 met it by
+1.5 ps. The two builds agree to placement and the clock tree and part at
+routing (detailed route -40.4 against -39.4 ps at SS, final hold -2.3
+against +1.5 ps at FF, setup +8.2 against +6.0 ps at SS). The open items
+that this raises are listed under "What is closed and what is open". Every
+figure in the table below is r14's (`runs/r14_clean_signoff.rst`). Run
+names refer to `runs/index.rst`, where each run has its record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -59,7 +65,9 @@ databases, and `signoff run signoff/iex.toml --release` on the same
 databases, after the recorded run, gave **SIGNOFF PASS** (30 groups passed,
 `record` included with 29 figures within 2%; frozen, antenna, levels and
 faults not applicable; 1,496 s). Later commits add `make handoff` and
-change the notes, the README and the run records only.
+change the notes, the README and the run records only. Release 1.0 does not
+rebuild to SIGNOFF PASS everywhere: the rebuild described above failed hold
+at FF by 2.3 ps.
 
 To rebuild it from a clean checkout:
 
@@ -70,9 +78,15 @@ To rebuild it from a clean checkout:
     signoff run signoff/iex.toml --release
     make handoff
 
-Placement at 8 threads gave the same cells' positions in r12, r13 and r14,
-and r14 repeated r13 in every stage; other thread counts can place
-differently.
+Runs do not repeat exactly. Placement at 8 threads gave the same cells and
+places in r12, r13 and r14, but r13 and r14, with the same clock-tree stage
+inputs and 14 threads on one machine, differ in the orientation of one cell
+(`_080924_`, MY against R0) after the clock-tree stage, and their wires differ
+from the routing stage on (`make digests` prints a hash of each stage
+database's cells and wires). Their timing summaries agreed to 0.1 ps, while
+the rebuild on another machine parted from r14 by 4 ps of hold at the fast
+corner. The flow must therefore close with margin rather than on one build's
+wires.
 
 ## RTL freeze
 
@@ -123,17 +137,22 @@ Open:
   RTL change after the freeze that has not been made.
 - The M8 straps meet the limit but change the drop by 0.01 mV: the SoC feeds
   every M9 strap at the same rows, so little current flows between them.
+- Hold at FF rests on too small a margin: r14 met it by 1.5 ps, and a
+  rebuild elsewhere missed by 2.3 ps on the same scan path, whose capture
+  clock comes 85 ps after its launch. The ECO stage now repairs hold and
+  setup to 10 ps, and the ECO hold stage aims at 8 ps for both, swapping Vt
+  and then adding delay cells with an ECO route where no swap is left; the
+  run that shows it on a clean checkout has not been made yet.
+- The ECO hold stage's closing lines read setup -636.4 ps at SS in r14 and
+  -633.3 ps on the rebuild, where the final stage read +6.0 and +8.2 ps.
+  The stage now reads its figures after a full timing update and stops if
+  the timer's worst slack differs from its worst enumerated path.
+- The SDC views source the sign-off command's helper and compute the port
+  delays inside the session; the Liberty views read up to 110 ps more setup
+  and 44 ps more hold margin than the slice's own timing; the netlist and
+  SPEF views have not been read back (see Views).
 - The ECO stage's own router stops with 155 markers after a DRT-1231
   restart (r13 and r14); the clean-up stage that follows it removes them.
-  Hold at FF is met by 1.5 ps at sign-off, less than the 4 to 6 ps that a
-  block can lose in flat timing at the top. The ECO hold stage now aims at a
-  5 ps margin, but it swaps Vt only, and no cell on the last path can still
-  move from LVT to RVT within its 30 ps setup margin; a delay cell on that
-  scan path, with an ECO route, has not been tried.
-- The ECO hold stage's closing timing lines read setup -636.4 ps at SS after
-  a round without swaps at 14 threads (r14), where the final stage and
-  sign-off read +6.0 ps on its database; two later sessions on the same
-  database read +6.0 ps, and the cause was not found.
 
 Weaknesses found and not removed:
 
@@ -151,9 +170,11 @@ Weaknesses found and not removed:
   it can show a port with more margin than its worst path has (`dec_valid`
   +193.8 ps against +120.7 ps at SS in r14); the integration notes quote
   `make handoff`'s worst path of any port.
-- Four clock-tree buffers drive nothing (`delaybuf_41_clk`,
-  `clkbuf_4_15__f_u_lsu.ag_clk` and two on `u_miss.job_clk`, r13 and r14); they
-  were not traced to their cause.
+- Four clock-tree buffers drive nothing in r13 and r14
+  (`delaybuf_41_clk`, `clkbuf_4_15__f_u_lsu.ag_clk` and two on
+  `u_miss.job_clk`). The clock-slew split leaves them, by moving every sink
+  of a buffer to new buffers beside it; the clock-tree stage now removes
+  them, and the final stage stops on any buffer that drives nothing.
 - Re-enabling the cache: the RTL registers the permission to issue memory
   operations one cycle late, so one memory operation can issue in the first
   core cycle after the CTRL write and run uncached beside the walk, where the
