@@ -1137,6 +1137,29 @@ have only a typical view, so every figure that rests on them is an estimate.
 Crossings between ``clk`` and ``hclk`` are bounded by a maximum delay of one
 ``clk`` period, with no hold check.
 
+Closure margins
+---------------
+
+Sign-off must read at least 5 ps of setup at SS and 5 ps of hold at FF, in
+both modes, on every rebuild and not only on one build's wires. Runs do not
+repeat exactly. Runs r13 and r14, with the same clock-tree stage inputs and 14
+threads on one machine, differ in the orientation of one cell after the
+clock-tree stage, and their wires differ from routing on, although their
+timing summaries agree to 0.1 ps. A rebuild of r14's commit on another
+machine of the same kind agreed to the clock tree and then parted by 1 ps at
+global routing, 1 ps at detailed routing and 4 ps of hold at FF at the end,
+where r14 had met hold by 1.5 ps and the rebuild missed it by 2.3 ps. The
+4 to 6 ps that a block can lose in flat timing at the top argue for the same
+figure.
+
+The routed database is therefore repaired to 10 ps of setup and hold in the
+ECO stage. The ECO clean-up stage routes the nets under router markers again,
+which moved one scan path's hold by 17 ps in r13, so the ECO hold stage then
+takes both corners to 8 ps again on fresh parasitics, first by Vt swaps and,
+where no swap is left, by delay cells with an ECO route. The 3 ps between 8
+and 5 ps covers the new cells' wires and sign-off's own extraction, which has
+read within 1 ps of the flow's.
+
 Clock tree
 ----------
 

@@ -149,3 +149,30 @@ Not checked
 - The hold stage's closing figures, which misread setup once (above).
 - The GDS view file, SPEF and netlist contents and the Liberty power tables
   were not read.
+
+Later findings
+--------------
+
+These were found after the run, on its databases, and change what the
+sections above say.
+
+- The ECO hold stage's misreading repeats on r14's clean-up database in
+  every session that runs the stage's own steps (two sessions at 7 threads
+  read -636.4 ps again). A pin's slack read after a ``replace_cell`` leaves
+  OpenSTA's tracked worst slack stale: swapping ``m_issue_ok`` alone, then
+  reading the slack of ``wire13614/Y``, gives a worst setup slack of
+  -636.4 ps at SS, while the worst enumerated path reads +6.0 ps; a full
+  timing update restores +6.0 ps. Without the pin read, the same swaps leave
+  the worst slack right. The second round's decision was not affected: the
+  path's cells were then ``m_issue_ok`` and ``wire13614`` in RVT and the
+  endpoint register, which the stage does not swap.
+- r14 does not repeat r13 exactly. ``make digests`` (a hash of each stage
+  database's cells, places and orientations, and of its wires) gives equal
+  placements for the two runs' clock-tree databases except one cell,
+  ``_080924_``, mirrored (MY) in r13 and not (R0) in r14, although the stage's
+  input stamps are equal and both ran at 14 threads. From the routing stage
+  on, the wires differ; the cells' places are equal again after the routing
+  stage. The timing summaries agree to 0.1 ps.
+- A rebuild of this commit on another machine of the same kind gave SIGNOFF
+  FAIL, with hold at FF -2.3 ps on the ``m_issue_ok`` scan path; see the
+  README.
