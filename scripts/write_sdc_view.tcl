@@ -30,7 +30,52 @@ set_thread_count $::env(NUM_CORES)
 # sign-off session for this mode and corner reads it.
 set ::env(TIMING_CORNERS) $corner
 read_db $::env(DB)
+
+# CLOCK GATE ARCS
+# The kit's ICG cells have a CLK to GCLK arc that falls only, on the condition
+# (ENA) + (!ENA * SE). OpenSTA 3.1.0 disables the unconditional arc whenever a
+# condition is true, so with ENA or SE held at 1 by case analysis GCLK never
+# rises, the registers behind the gate go untimed and the mean clock arrival
+# leaves them out. A library with clock gates is therefore read from a
+# temporary copy without that condition.
+rename read_liberty kit_read_liberty
+proc read_liberty {args} {
+  set file [lindex $args end]
+  set channel [open $file rb]
+  if {[file extension $file] eq ".gz"} {
+    zlib push gunzip $channel
+  }
+  fconfigure $channel -translation auto
+  set text [read $channel]
+  close $channel
+  set gates [regexp -all {clock_gating_integrated_cell\s*:} $text]
+  if {!$gates} {
+    return [kit_read_liberty {*}$args]
+  }
+  set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$count != $gates} {
+    error "write_sdc_view: $file has $gates clock gates but $count conditional CLK to GCLK arcs"
+  }
+  set copy [file tempfile name /tmp/clock_gate_arcs]
+  puts -nonewline $copy $text
+  close $copy
+  set status [catch {kit_read_liberty {*}[lrange $args 0 end-1] $name} result]
+  file delete $name
+  if {$status} {
+    error $result
+  }
+  incr ::gate_libraries
+  return $result
+}
+set ::gate_libraries 0
 source flow/corners.tcl
+rename read_liberty {}
+rename kit_read_liberty read_liberty
+if {!$::gate_libraries} {
+  error "write_sdc_view: no library with clock gates was read"
+}
+puts "write_sdc_view: $::gate_libraries libraries with clock gates read without the (ENA) + (!ENA * SE) arc condition"
+
 read_spef $::env(SPEF)
 
 set ::clock_tree_built 1
