@@ -174,9 +174,22 @@ proc remove_unloaded_buffers {channel} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL" && ([llength [$output getBTerms]] || [llength [$output getITerms]] > 1)} continue
       puts $channel "clock slew: [$inst getName] drives nothing, removed"
-      odb::dbInst_destroy $inst
-      if {$output ne "NULL"} {
-        odb::dbNet_destroy $output
+      # Through the timer's own network edits, as the resizer removes a
+      # buffer: destroyed in the database alone (odb::dbInst_destroy), four
+      # such buffers left repair_design to crash with signal 11 in
+      # dbNetwork::net, in the clock-tree stage of run r15.
+      set output_name [expr {$output ne "NULL" ? [$output getName] : ""}]
+      set sta_inst [sta::find_instance [$inst getName]]
+      if {$sta_inst eq "NULL" || $sta_inst eq ""} {
+        error "clock slew: [$inst getName] is not in the timer's network"
+      }
+      delete_instance $sta_inst
+      if {$output_name ne ""} {
+        set sta_net [sta::find_net $output_name]
+        if {$sta_net eq "NULL" || $sta_net eq ""} {
+          error "clock slew: net $output_name is not in the timer's network"
+        }
+        delete_net $sta_net
       }
       incr removed
       set found 1
