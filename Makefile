@@ -21,7 +21,7 @@ PLACE_MODE ?= full
 
 .PHONY: all setup synth floorplan pdn scan place cts route eco final gds image signoff views handoff digests ir ci ci-flow ci-function checks \
         check-floorplan check-withdrawn check-unconstrained check-unmatched check-illegal-macro \
-        check-unconnected-supply check-floorplan-fails check-scan-chains-fail check-unloaded-buffer FORCE
+        check-unconnected-supply check-floorplan-fails check-scan-chains-fail check-unloaded-buffer check-liberty-corrections-fail FORCE
 
 all: gds
 
@@ -380,13 +380,42 @@ $(REPORTS)/handoff.txt: $(foreach corner,SS TT FF,$(REPORTS)/handoff_sta_$(corne
 	python3 scripts/handoff_figures.py --signoff $(SIGNOFF_OUT) --views $(VIEWS) --reports $(REPORTS) \
 	  --sta-reports $(REPORTS) --config signoff/iex.limits.toml signoff/iex.toml --design $(DESIGN_JSON) > $@
 
+# LIBERTY CORRECTIONS
+# What the slice's own timing counts and a Liberty arc does not, per port
+# group, direction, check and corner: each term taken out of the sign-off
+# constraints in turn, one timing session a corner
+# (scripts/liberty_decompose.tcl), then the three corners in one table.
+$(REPORTS)/liberty_decompose_%.tsv: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/liberty_decompose.tcl \
+    flow/corners.tcl flow/checks.tcl $(FLOW_SDC)
+	@mkdir -p $(LOGS)
+	env DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=$(call corner_name,$*) SDC=$(FLOW_SDC) OUTPUT=$@ \
+	  NUM_CORES=4 openroad -exit -no_init -threads 4 scripts/liberty_decompose.tcl > $(LOGS)/liberty_decompose_$*.log 2>&1 \
+	  || { tail -5 $(LOGS)/liberty_decompose_$*.log; rm -f $@; exit 1; }
+
+$(REPORTS)/liberty_corrections.tsv: $(foreach corner,SS TT FF,$(REPORTS)/liberty_decompose_$(corner).tsv) \
+    scripts/liberty_corrections.py
+	python3 scripts/liberty_corrections.py $(filter %.tsv,$^) > $@.new || { rm -f $@.new; exit 1; }
+	mv $@.new $@
+
 $(REPORTS)/liberty_vs_sta.txt: $(foreach corner,SS TT FF,$(REPORTS)/handoff_sta_$(corner).txt) \
-    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) scripts/liberty_vs_sta.py $(FLOW_SDC)
-	python3 scripts/liberty_vs_sta.py --views $(VIEWS) --sta-reports $(REPORTS) --sdc $(FLOW_SDC) > $@.new \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) scripts/liberty_vs_sta.py $(FLOW_SDC) \
+    $(REPORTS)/liberty_corrections.tsv
+	python3 scripts/liberty_vs_sta.py --views $(VIEWS) --sta-reports $(REPORTS) --sdc $(FLOW_SDC) \
+	  --corrections $(REPORTS)/liberty_corrections.tsv > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-handoff: $(REPORTS)/handoff.txt $(REPORTS)/liberty_vs_sta.txt
+# A corrections table whose first sign-off slack is moved by 1 ps must fail
+# the comparison, since it no longer comes from the same timing.
+check-liberty-corrections-fail: $(REPORTS)/liberty_corrections.tsv $(foreach corner,SS TT FF,$(REPORTS)/handoff_sta_$(corner).txt) \
+    $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) scripts/liberty_vs_sta.py
+	@mkdir -p $(CHECKS)
+	awk -F '\t' 'BEGIN { OFS = "\t" } NR == 3 { $$5 = sprintf("%.1f", $$5 + 1) } { print }' $< > $(CHECKS)/liberty_corrections.tsv
+	@! cmp -s $< $(CHECKS)/liberty_corrections.tsv || { echo "$@: no slack moved"; exit 1; }
+	$(call expect_failure,python3 scripts/liberty_vs_sta.py --views $(VIEWS) --sta-reports $(REPORTS) --sdc $(FLOW_SDC) \
+	  --corrections $(CHECKS)/liberty_corrections.tsv,come from different timing)
+
+handoff: $(REPORTS)/handoff.txt $(REPORTS)/liberty_corrections.tsv $(REPORTS)/liberty_vs_sta.txt
 
 # STAGE DIGESTS
 # A hash of each stage database's cells and places and of its wires, so that
@@ -408,3 +437,14 @@ include scripts/checks.mk
 include scripts/views.mk
 
 .DELETE_ON_ERROR:
+
+# HOLD PATHS
+# The worst hold paths at FF with their clock paths and data wires.
+$(REPORTS)/hold_paths_FF.txt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/hold_paths.tcl $(FLOW_SDC) flow/corners.tcl
+	@mkdir -p $(LOGS)
+	env DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=fast SDC=$(FLOW_SDC) OUTPUT=$@ \
+	  openroad -exit -no_init -threads 4 scripts/hold_paths.tcl > $(LOGS)/hold_paths_FF.log 2>&1 \
+	  || { tail -5 $(LOGS)/hold_paths_FF.log; rm -f $@; exit 1; }
+
+hold-paths: $(REPORTS)/hold_paths_FF.txt
+.PHONY: hold-paths check-liberty-corrections-fail

@@ -12,108 +12,7 @@ from handoff_figures import interpolate, read_liberty  # noqa: E402
 CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 GROUPS = ["dec_", "rdr_", "mem_", "cpx_", "ahb_", "scan_", "rst_n", "hresetn"]
 
-# CORRECTIONS
-# What the slice's own timing counts and a Liberty arc does not, in ps of
-# margin that the arc reads above the slice, per port group, direction, check
-# and corner. Measured on run r14 (views written by flow/views.tcl with the
-# input transitions) by taking one term at a time out of the sign-off
-# constraints, in one timing session a corner. The uncertainty is read from
-# the constraints and is not listed.
-#   derate      the 5% derate (10% on the SRAMs), which write_timing_model
-#               sets aside
-#   driver      the delay of BUFx4_ASAP7_75t_R into the data and clock pins;
-#               at the chip the real drivers take its place
-#   reference   the port delays count from one register's late arrival for
-#               setup and its early arrival for hold, the arc from the mean
-#               from the pin
-#   late arc    write_timing_model gives each output one arc, from the late
-#               paths, so its hold reads the late clock-to-output delay
-#   max delay   rst_n is bounded by a maximum delay that ignores clock
-#               latency, which no Liberty arc can carry
-#   model       what is left between the arc and the slice under the same
-#               terms (the wire at the output pin)
-CORRECTIONS = {
-    ("ahb_", "input", "hold", "SS"): {"derate": 9.6, "driver": -0.9, "reference": -0.7, "model": 0.0},
-    ("ahb_", "input", "setup", "SS"): {"derate": 27.4, "driver": 2.0, "reference": 3.5, "model": 0.0},
-    ("ahb_", "output", "hold", "SS"): {"derate": 6.5, "driver": 0.0, "reference": 0.7, "late arc": 8.9},
-    ("ahb_", "output", "setup", "SS"): {"derate": 8.4, "driver": -0.0, "reference": -3.5, "model": 0.5},
-    ("cpx_", "input", "hold", "SS"): {"derate": 54.3, "driver": -4.2, "reference": 4.9, "model": -0.0},
-    ("cpx_", "input", "setup", "SS"): {"derate": 52.4, "driver": 1.7, "reference": 11.0, "model": -0.0},
-    ("cpx_", "output", "hold", "SS"): {"derate": 6.2, "driver": 3.0, "reference": -4.9, "late arc": 14.7},
-    ("cpx_", "output", "setup", "SS"): {"derate": 19.4, "driver": 1.6, "reference": -11.0, "model": 1.1},
-    ("dec_", "input", "hold", "SS"): {"derate": 51.4, "driver": -4.4, "reference": 4.9, "model": 0.0},
-    ("dec_", "input", "setup", "SS"): {"derate": 66.1, "driver": 2.2, "reference": 11.0, "model": 0.0},
-    ("dec_", "output", "hold", "SS"): {"derate": 10.4, "driver": 3.6, "reference": -4.9, "late arc": 145.1},
-    ("dec_", "output", "setup", "SS"): {"derate": 17.9, "driver": 2.3, "reference": -11.0, "model": 0.7},
-    ("hresetn", "input", "hold", "SS"): {"derate": 12.1, "driver": -0.5, "reference": -0.7, "model": -0.0},
-    ("hresetn", "input", "setup", "SS"): {"derate": 29.1, "driver": 1.8, "reference": 3.5, "model": 0.0},
-    ("mem_", "input", "hold", "SS"): {"derate": 53.1, "driver": -3.4, "reference": 4.9, "model": -0.0},
-    ("mem_", "input", "setup", "SS"): {"derate": 63.4, "driver": 6.8, "reference": 11.0, "model": 0.0},
-    ("mem_", "output", "hold", "SS"): {"derate": 7.1, "driver": 3.0, "reference": -4.9, "late arc": 16.0},
-    ("mem_", "output", "setup", "SS"): {"derate": 19.5, "driver": 2.3, "reference": -11.0, "model": 1.8},
-    ("rdr_", "output", "hold", "SS"): {"derate": 6.6, "driver": 3.6, "reference": -4.9, "late arc": 16.0},
-    ("rdr_", "output", "setup", "SS"): {"derate": 10.6, "driver": 1.6, "reference": -11.0, "model": 0.9},
-    ("rst_n", "input", "hold", "SS"): {"derate": 54.0, "driver": -4.0, "reference": 4.9, "model": 0.0},
-    ("rst_n", "input", "setup", "SS"): {"derate": 31.2, "max delay": 475.8},
-    ("scan_", "input", "hold", "SS"): {"derate": 16.6, "driver": -0.8, "reference": -0.7, "model": -0.0},
-    ("scan_", "input", "setup", "SS"): {"derate": 56.2, "driver": -0.2, "reference": 11.0, "model": 0.0},
-    ("scan_", "output", "hold", "SS"): {"derate": 9.0, "driver": 3.0, "reference": -4.9, "late arc": 22.3},
-    ("scan_", "output", "setup", "SS"): {"derate": 12.4, "driver": 2.3, "reference": -11.0, "model": 0.5},
-    ("ahb_", "input", "hold", "TT"): {"derate": 6.7, "driver": -0.6, "reference": -1.2, "model": -0.0},
-    ("ahb_", "input", "setup", "TT"): {"derate": 18.6, "driver": 1.3, "reference": 3.1, "model": 0.0},
-    ("ahb_", "output", "hold", "TT"): {"derate": 4.4, "driver": 0.0, "reference": 1.2, "late arc": 5.6},
-    ("ahb_", "output", "setup", "TT"): {"derate": 5.6, "driver": -0.0, "reference": -3.1, "model": 0.5},
-    ("cpx_", "input", "hold", "TT"): {"derate": 39.8, "driver": 1.1, "reference": 1.4, "model": -0.0},
-    ("cpx_", "input", "setup", "TT"): {"derate": 38.2, "driver": 4.2, "reference": 7.3, "model": -0.0},
-    ("cpx_", "output", "hold", "TT"): {"derate": 4.7, "driver": -1.5, "reference": -1.4, "late arc": 10.0},
-    ("cpx_", "output", "setup", "TT"): {"derate": 12.3, "driver": -2.2, "reference": -7.3, "model": 1.1},
-    ("dec_", "input", "hold", "TT"): {"derate": 37.8, "driver": 0.6, "reference": 1.4, "model": 0.0},
-    ("dec_", "input", "setup", "TT"): {"derate": 47.6, "driver": 4.5, "reference": 7.3, "model": 0.0},
-    ("dec_", "output", "hold", "TT"): {"derate": 7.1, "driver": -1.1, "reference": -1.4, "late arc": 105.2},
-    ("dec_", "output", "setup", "TT"): {"derate": 11.9, "driver": -1.6, "reference": -7.3, "model": 0.7},
-    ("hresetn", "input", "hold", "TT"): {"derate": 8.7, "driver": -0.4, "reference": -1.2, "model": -0.0},
-    ("hresetn", "input", "setup", "TT"): {"derate": 19.9, "driver": 1.1, "reference": 3.1, "model": 0.0},
-    ("mem_", "input", "hold", "TT"): {"derate": 39.4, "driver": 1.3, "reference": 1.4, "model": 0.0},
-    ("mem_", "input", "setup", "TT"): {"derate": 53.4, "driver": 7.3, "reference": 7.3, "model": 0.0},
-    ("mem_", "output", "hold", "TT"): {"derate": 4.8, "driver": -1.5, "reference": -1.4, "late arc": 11.0},
-    ("mem_", "output", "setup", "TT"): {"derate": 13.1, "driver": -1.6, "reference": -7.3, "model": 1.7},
-    ("rdr_", "output", "hold", "TT"): {"derate": 4.6, "driver": -1.1, "reference": -1.4, "late arc": 10.8},
-    ("rdr_", "output", "setup", "TT"): {"derate": 7.0, "driver": -2.2, "reference": -7.3, "model": 0.9},
-    ("rst_n", "input", "hold", "TT"): {"derate": 39.3, "driver": 0.8, "reference": 1.4, "model": 0.0},
-    ("rst_n", "input", "setup", "TT"): {"derate": 22.7, "max delay": 352.2},
-    ("scan_", "input", "hold", "TT"): {"derate": 14.9, "driver": -0.6, "reference": -1.2, "model": -0.0},
-    ("scan_", "input", "setup", "TT"): {"derate": 41.0, "driver": 3.1, "reference": 7.3, "model": -0.0},
-    ("scan_", "output", "hold", "TT"): {"derate": 6.2, "driver": -1.5, "reference": -1.4, "late arc": 16.1},
-    ("scan_", "output", "setup", "TT"): {"derate": 8.3, "driver": -1.6, "reference": -7.3, "model": 0.5},
-    ("ahb_", "input", "hold", "FF"): {"derate": 5.2, "driver": -0.5, "reference": -1.3, "model": -0.0},
-    ("ahb_", "input", "setup", "FF"): {"derate": 13.8, "driver": 0.9, "reference": 2.7, "model": 0.0},
-    ("ahb_", "output", "hold", "FF"): {"derate": 3.3, "driver": 0.0, "reference": 1.3, "late arc": 4.0},
-    ("ahb_", "output", "setup", "FF"): {"derate": 4.1, "driver": 0.0, "reference": -2.7, "model": 0.5},
-    ("cpx_", "input", "hold", "FF"): {"derate": 31.8, "driver": -0.5, "reference": 1.2, "model": 0.0},
-    ("cpx_", "input", "setup", "FF"): {"derate": 30.3, "driver": 2.0, "reference": 6.1, "model": -0.0},
-    ("cpx_", "output", "hold", "FF"): {"derate": 3.6, "driver": -0.3, "reference": -1.2, "late arc": 7.3},
-    ("cpx_", "output", "setup", "FF"): {"derate": 8.4, "driver": -1.6, "reference": -6.1, "model": 1.1},
-    ("dec_", "input", "hold", "FF"): {"derate": 30.5, "driver": -0.6, "reference": 1.2, "model": -0.0},
-    ("dec_", "input", "setup", "FF"): {"derate": 37.3, "driver": 3.4, "reference": 6.1, "model": -0.0},
-    ("dec_", "output", "hold", "FF"): {"derate": 4.9, "driver": 0.9, "reference": -1.2, "late arc": 80.3},
-    ("dec_", "output", "setup", "FF"): {"derate": 8.7, "driver": -0.4, "reference": -6.1, "model": 0.6},
-    ("hresetn", "input", "hold", "FF"): {"derate": 6.8, "driver": -0.4, "reference": -1.3, "model": -0.0},
-    ("hresetn", "input", "setup", "FF"): {"derate": 14.9, "driver": 0.8, "reference": 2.7, "model": 0.0},
-    ("mem_", "input", "hold", "FF"): {"derate": 33.6, "driver": -0.6, "reference": 1.2, "model": -0.0},
-    ("mem_", "input", "setup", "FF"): {"derate": 42.5, "driver": 5.2, "reference": 6.1, "model": 0.0},
-    ("mem_", "output", "hold", "FF"): {"derate": 3.5, "driver": -0.3, "reference": -1.2, "late arc": 7.8},
-    ("mem_", "output", "setup", "FF"): {"derate": 9.8, "driver": -0.4, "reference": -6.1, "model": 1.6},
-    ("rdr_", "output", "hold", "FF"): {"derate": 3.3, "driver": 0.9, "reference": -1.2, "late arc": 8.0},
-    ("rdr_", "output", "setup", "FF"): {"derate": 5.1, "driver": -1.6, "reference": -6.1, "model": 0.9},
-    ("rst_n", "input", "hold", "FF"): {"derate": 31.2, "driver": -1.2, "reference": 1.2, "model": -0.0},
-    ("rst_n", "input", "setup", "FF"): {"derate": 17.8, "max delay": 281.9},
-    ("scan_", "input", "hold", "FF"): {"derate": 12.4, "driver": -0.5, "reference": -1.3, "model": 0.0},
-    ("scan_", "input", "setup", "FF"): {"derate": 32.4, "driver": 1.3, "reference": 6.1, "model": -0.0},
-    ("scan_", "output", "hold", "FF"): {"derate": 4.5, "driver": -0.3, "reference": -1.2, "late arc": 12.2},
-    ("scan_", "output", "setup", "FF"): {"derate": 6.0, "driver": -0.4, "reference": -6.1, "model": 0.5},
-}
-
-TERMS = ["derate", "driver", "reference", "late arc", "max delay", "model"]
+TERMS = ["uncertainty", "derate", "driver", "max delay", "reference", "late arc"]
 
 
 def fail(message):
@@ -132,6 +31,41 @@ def group_of(port):
         if port == prefix or (prefix.endswith("_") and port.startswith(prefix)):
             return prefix
     return None
+
+
+# CORRECTIONS
+# The table of scripts/liberty_corrections.py: per corner, port group,
+# direction and check, the slice's sign-off slack and each term that the
+# slice's own timing counts and a Liberty arc does not, in ps. What is left
+# after the terms is the model's own difference.
+
+def read_corrections(path):
+    lines = need(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("# Written by scripts/liberty_corrections.py "):
+        fail(f"{path}: not a table of scripts/liberty_corrections.py")
+    columns = ["corner", "group", "direction", "check", "slack"] + TERMS
+    if len(lines) < 2 or lines[1].split("\t") != columns:
+        fail(f"{path}: columns are not {', '.join(columns)}")
+    corrections = {}
+    for line in lines[2:]:
+        fields = line.split("\t")
+        if len(fields) != len(columns):
+            fail(f"{path}: unparsed line: {line}")
+        corner, group, direction, side = fields[:4]
+        if corner not in CORNERS or group not in GROUPS or direction not in ("input", "output") \
+                or side not in ("setup", "hold"):
+            fail(f"{path}: unparsed line: {line}")
+        if not all(re.fullmatch(r"-?\d+\.\d", field) for field in fields[4:]):
+            fail(f"{path}: unparsed line: {line}")
+        values = [float(field) for field in fields[4:]]
+        key = (group, direction, side, corner)
+        if key in corrections:
+            fail(f"{path}: {' '.join(key)} given twice")
+        corrections[key] = (values[0], dict(zip(TERMS, values[1:])))
+    for corner in CORNERS:
+        if not any(key[3] == corner for key in corrections):
+            fail(f"{path}: no corrections at {corner}")
+    return corrections
 
 
 # CONSTRAINTS
@@ -279,15 +213,18 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--sta-reports", required=True)
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--corrections", required=True)
     parser.add_argument("--tolerance", type=float, default=5.0)
     arguments = parser.parse_args()
 
     clocks, uncertainty, load, budgets = read_sdc(arguments.sdc)
+    corrections = read_corrections(arguments.corrections)
     print(f"Liberty arcs against the slice's own timing (ps); tolerance {arguments.tolerance:.1f} ps")
     print(f"constraints {arguments.sdc}: uncertainty setup {uncertainty['setup']:.1f}, hold {uncertainty['hold']:.1f}; "
           f"output load {load:.1f} fF plus the pin's own")
     print(f"{'group':9s} {'dir':6s} {'check':5s} {'corner':6s} {'Liberty':>9s} {'slice':>9s} {'diff':>8s} "
           f"{'listed':>8s} {'left':>7s}  terms")
+    print(f"corrections {arguments.corrections}")
     misses = []
     for corner, name in CORNERS.items():
         means, slacks = read_sta(Path(arguments.sta_reports) / f"handoff_sta_{corner}.txt")
@@ -303,28 +240,29 @@ def main():
                 continue
             margin, port = margins[key]
             slack, sta_port = slacks[key]
-            terms = CORRECTIONS.get((group, direction, side, corner))
-            if terms is None:
-                misses.append(f"{corner} {group} {direction} {side}: no listed correction")
+            if key + (corner,) not in corrections:
+                misses.append(f"{corner} {group} {direction} {side}: no correction in {arguments.corrections}")
                 continue
-            unknown = set(terms) - set(TERMS)
-            if unknown:
-                fail(f"unknown correction terms {sorted(unknown)}")
+            table_slack, terms = corrections.pop(key + (corner,))
+            if abs(table_slack - slack) > 0.15:
+                misses.append(f"{corner} {group} {direction} {side}: sign-off slack {table_slack:+.1f} in the "
+                              f"corrections, {slack:+.1f} in the report, so they come from different timing")
+                continue
             listed = sum(terms.values())
-            if "max delay" not in terms:
-                listed += uncertainty[side]
             left = margin - slack - listed
             text = ", ".join(f"{term} {value:+.1f}" for term, value in terms.items() if value)
             print(f"{group:9s} {direction:6s} {side:5s} {corner:6s} {margin:+9.1f} {slack:+9.1f} {margin - slack:+8.1f} "
                   f"{listed:+8.1f} {left:+7.1f}  {text or 'uncertainty only'} ({port}; {sta_port})")
             if abs(left) > arguments.tolerance:
                 misses.append(f"{corner} {group} {direction} {side}: {left:+.1f} ps left after the listed corrections")
+    for group, direction, side, corner in corrections:
+        misses.append(f"{corner} {group} {direction} {side}: in the corrections, but no Liberty arc or slack")
     if misses:
         print("FAIL")
         for miss in misses:
             print(f"  {miss}")
         sys.exit(1)
-    print("PASS: every port group within the tolerance after the listed corrections")
+    print(f"PASS: every port group within the tolerance after the corrections in {arguments.corrections}")
 
 
 if __name__ == "__main__":
