@@ -1163,7 +1163,7 @@ read within 1 ps of the flow's.
 Clock tree
 ----------
 
-The clock-tree stage (``flow/cts.tcl``) builds the tree in six steps.
+The clock-tree stage (``flow/cts.tcl``) builds the tree in seven steps.
 
 - Each clock gate moves to the centre of what it drives and is sized for its
   load (ICGx1 to ICGx5); gates that drive other gates move last. A gate that
@@ -1204,6 +1204,15 @@ The clock-tree stage (``flow/cts.tcl``) builds the tree in six steps.
   Where its sinks then come 20 ps or more before the registers' mean arrival
   at the slow corner, it moves behind the clock buffer. Run r12 read 40.9 ps
   of clock slew at TT after routing.
+- The split leaves a clock buffer whose every sink went to the new buffers
+  beside it driving nothing, and a delay buffer that fed only such a buffer.
+  Runs r13 and r14 kept four (``delaybuf_41_clk``,
+  ``clkbuf_4_15__f_u_lsu.ag_clk`` and two on ``u_lsu.u_miss.job_clk``); a
+  trace of the stage's steps found none after the tree builder, the root gate
+  move and the late-branch step, and all four after the split. They are
+  removed at the end of the stage, after the timing repair (removed right
+  after the split, they made the repair crash in run r15), and the stage then
+  stops if any buffer or inverter drives nothing.
 - Setup is repaired with a 30 ps margin and hold with a 6 ps margin, keeping
   20 ps of setup slack.
 

@@ -175,9 +175,7 @@ proc remove_unloaded_buffers {channel} {
       if {$output ne "NULL" && ([llength [$output getBTerms]] || [llength [$output getITerms]] > 1)} continue
       puts $channel "clock slew: [$inst getName] drives nothing, removed"
       # Through the timer's own network edits, as the resizer removes a
-      # buffer: destroyed in the database alone (odb::dbInst_destroy), four
-      # such buffers left repair_design to crash with signal 11 in
-      # dbNetwork::net, in the clock-tree stage of run r15.
+      # buffer, so that the timer's graph loses the buffer's pins with it.
       set output_name [expr {$output ne "NULL" ? [$output getName] : ""}]
       set sta_inst [sta::find_instance [$inst getName]]
       if {$sta_inst eq "NULL" || $sta_inst eq ""} {

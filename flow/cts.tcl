@@ -153,8 +153,6 @@ estimate_parasitics -placement
 # register from 79.9 to 69.9 ps after the mean on the placement estimate at
 # the slow corner (68.4 ps before any split), with the same worst clock pin.
 balance_clock_siblings 20.0 $channel
-remove_unloaded_buffers $channel
-check_loads
 detailed_placement
 # The clocks are set again for the buffers that moved.
 read_flow_constraints $::env(SDC)
@@ -199,6 +197,16 @@ repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 10 -max_iterat
 timing_summary "after setup repair"
 repair_timing -hold -setup_margin 20 -hold_margin 6 -max_buffer_percent 15
 timing_summary "after hold repair"
+
+# BUFFERS WITHOUT LOADS
+# The split leaves buffers that drive nothing. Removed before the timing
+# repair, by the database or by the timer's network edits alike, they made
+# repair_design crash (signal 11 in dbNetwork::net, run r15 and a trial on its
+# placement), so they go once the repair is done.
+set channel [open $reports/cts_clock_slew.txt a]
+remove_unloaded_buffers $channel
+close $channel
+check_loads
 
 # DETAILED PLACEMENT
 detailed_placement
