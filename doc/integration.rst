@@ -456,21 +456,31 @@ Views delivered
    * - Liberty
      - One view for each of SS, TT and FF, each written in a session with
        only its own corner loaded, without a driver on the ports, in
-       ``func`` only. The arcs carry no 5% derate and the inputs no driver.
-       Against the budgets, counted from the mean from the pin above, r14's
-       arcs read up to 110 ps more setup margin at SS and up to 44 ps more
-       hold margin at FF than the slice's own timing with the sign-off
-       constraints at the same ports, so a chip analysis must add the
-       derate itself.
+       ``func`` only. The arcs carry no 5% derate and no clock uncertainty,
+       the inputs no driver, and each output has one clock-to-output arc
+       from its late paths. The corrections below give what the slice's own
+       timing counts and an arc does not.
    * - Netlist
      - The final scan-stitched netlist without taps and fill
    * - SPEF
      - One extraction of the routed slice, the same file under each corner's
        name
    * - SDC
-     - The ``func`` constraints. The ``shift`` constraints are in the
-       repository (``constraints/iex_shift.sdc``) and are not written as a
-       view.
+     - One view for each mode (``func``, ``shift``) and corner, written from
+       the constraints and the final database. Each stands alone: the port
+       delays are numbers counted from the clock edge at the clock port, so
+       they include the slice's insertion at that corner (Clocks above), and
+       the file's comments name the reference register and its arrival.
+
+Read-back of the views
+----------------------
+
+LIBERTY_READBACK
+
+Liberty corrections
+-------------------
+
+CORRECTIONS_TABLE
 
 The SRAMs have only a typical view, so every timing and power figure that
 passes through them is an estimate.

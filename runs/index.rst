@@ -163,3 +163,39 @@ tool lines, the cause and the fix.
      - 0 router violations after the clean-up; DRC passes
      - 14,808.7 with macros
      - 68,763 without fill
+   * - r15
+     - a4470b9 (RTL of fac1136), clean checkout
+     - placement as r13 and r14 (65,287 instances); the clock-tree stage
+       crashed (signal 11 in ``repair_design``) after the new removal of
+       buffers without loads
+     - -36.3 (placement)
+     - -2.93 (placement)
+     - +2.3 (placement)
+     - not reached
+     - not run
+     - 14,382.4 (placement)
+     - 65,287 (placement)
+   * - r16
+     - e0b8f6f, clean checkout
+     - placement; the clock-tree stage crashed the same way with the buffers
+       removed through the timer's network edits (a trial of that change on
+       r15's placement crashed too)
+     - not summarised
+     - not summarised
+     - not summarised
+     - not reached
+     - not run
+     - not summarised
+     - not summarised
+   * - r17
+     - 80187ab, clean checkout, one uninterrupted run
+     - whole ``make place`` and ``make signoff``: SIGNOFF PASS, 28 groups,
+       own checks pass; ``--release`` SIGNOFF PASS, 29 groups; ``lock`` not
+       applicable (no locked-limit folder beside the clone)
+     - +12.9 (final stage, flow extraction)
+     - 0
+     - +9.8 (FF, final stage)
+     - not read
+     - not read
+     - 14,826.5 with macros
+     - 69,016 without fill

@@ -11,22 +11,20 @@ in twelve SRAM macros. It is one flat block, `iex`, on ASAP7 at 850 MHz.
 
 ## Targets and results
 
-The slice is not signed off from a clean checkout in general. Run r14, one
-uninterrupted `make place NUM_CORES=8` and `make signoff NUM_CORES=14
-ROUTE_THREADS=14 SIGNOFF_CORES=14` from a clean checkout of commit 939123d
-with the locked limits copied, gave **SIGNOFF PASS** (29 groups passed;
-frozen, antenna, levels, faults and record not applicable), and
-`signoff run --release` on its databases gave SIGNOFF PASS (30 groups). A
-rebuild of the same release in the same way on another machine of the same
-kind (from d24953f, the flow of 939123d) gave **SIGNOFF FAIL**: hold at FF
-missed by 2.3 ps in both modes on one scan path (`m_issue_ok` to
-`gen_pipe[0].u_pipe.hold/SI`, 1 of 15,732 endpoints), where r14 met it by
-1.5 ps. The two builds agree to placement and the clock tree and part at
-routing (detailed route -40.4 against -39.4 ps at SS, final hold -2.3
-against +1.5 ps at FF, setup +8.2 against +6.0 ps at SS). The open items
-that this raises are listed under "What is closed and what is open". Every
-figure in the table below is r14's (`runs/r14_clean_signoff.rst`). Run
-names refer to `runs/index.rst`, where each run has its record.
+Run r17, one uninterrupted `make place NUM_CORES=8` and `make signoff
+NUM_CORES=14 ROUTE_THREADS=14 SIGNOFF_CORES=14` from a clean checkout of
+commit 80187ab, gave **SIGNOFF PASS** (28 groups passed; lock, frozen,
+antenna, levels, faults and record not applicable), every own check passed
+(`make signoff` exited with 0), and `signoff run --release` on its databases
+gave SIGNOFF PASS (29 groups). The locked limits were copied into the clone,
+but no locked-limit folder lay beside it, so the `lock` group compared
+nothing in either run: the resolution condition of a clean rebuild with the
+lock compared is not yet met, and the slice is not declared signed off from a
+clean checkout. In r17 the ECO hold stage closed at setup +12.9 ps at SS and
+hold +9.8 ps at FF, equal to the final stage's figures. r17's sign-off
+figures per group, hand-off figures, view read-back and Liberty corrections
+have not yet been read into this README; the table below is still r14's
+(`runs/r14_clean_signoff.rst`). Run names refer to `runs/index.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -194,53 +192,42 @@ Weaknesses found and not removed:
 
 ## Views
 
-`make views` builds the hand-off views from the final database into
-`build/iex/views/`. Each Liberty view is written in an OpenROAD session of its
-own, with only its corner loaded, from the `func` constraints without driving
-cells, so that no corner borrows another's figures and no arc counts the clock
-port's driver.
+`make views`, part of `make signoff`, builds the hand-off views from the final
+database into `build/iex/views/`. Each Liberty and SDC view is written in an
+OpenROAD session of its own with only its corner loaded, so that no corner
+borrows another's figures.
 
 | View | File | Made by |
 |---|---|---|
 | GDS | `iex.gds` | copy of `build/iex/6_final.gds`, streamed by KLayout from the final DEF with each cell an instance of its library layout (the SRAMs are empty cells) |
 | LEF | `iex.lef` | `write_abstract_lef -bloat_occupied_layers` in `flow/views.tcl` |
-| Liberty | `iex_slow.lib`, `iex_typical.lib`, `iex_fast.lib` | `write_timing_model` in `flow/views.tcl`, one session for each of SS, TT and FF |
+| Liberty | `iex_slow.lib`, `iex_typical.lib`, `iex_fast.lib` | `write_timing_model` in `flow/views.tcl`, from the `func` constraints without driving cells and with the driving cell's input slews |
 | Netlist | `iex.v` | `write_verilog` in `flow/views.tcl`, without spacer, tap and endcap cells |
 | SPEF | `iex_slow.spef`, `iex_typical.spef`, `iex_fast.spef` | copies of `build/iex/6_final.spef`, since the kit has one set of extraction rules |
-| SDC | `iex_func.sdc` | copy of `constraints/iex_func.sdc` |
+| SDC | `iex_func_slow.sdc`, `iex_func_typical.sdc`, `iex_func_fast.sdc`, `iex_shift_slow.sdc`, `iex_shift_typical.sdc`, `iex_shift_fast.sdc` | `scripts/write_sdc_view.tcl`, from `constraints/iex_func.sdc` or `iex_shift.sdc` and the final database, one mode and corner a session |
 
-`make views` writes no SDC for `shift`, and every Liberty view is of `func`;
-the `shift` constraints are `constraints/iex_shift.sdc`.
+Each SDC view stands alone: it sources nothing and defines no procedure. The
+constraints count the port delays from one register's clock arrival (the
+register at the mean arrival, `-reference_pin`); the view writes each delay as
+a number counted from the clock edge at the clock port, that register's late
+arrival added for `-max` and its early arrival for `-min`, so the numbers
+carry the slice's insertion at that corner. Each file's comments name the
+reference register and its arrival. The integration notes give the insertion
+at each corner (Clocks).
 
-What was read in run r14's views (from the final database of the ECO hold
-stage), by `make handoff` (`runs/r14_handoff.txt`):
+The OpenROAD release here times the kit's clock gates wrongly when their
+`ENA` or `SE` input is held at 1: the CLK to GCLK arc is conditional on
+`(ENA) + (!ENA * SE)`, and the timer then disables the unconditional arc, so
+GCLK never rises and every register behind a gate goes untimed. In `shift`
+mode (`scan_en` held at 1) that left 9,250 endpoints unconstrained in the
+first `shift` views. `scripts/write_sdc_view.tcl` and `scripts/check_views.tcl`
+therefore read the clock-gate libraries from a temporary copy without that
+condition; a chip analysis in the same tool must do the same (`signoff help
+closing` documents the behaviour, and sign-off times these registers).
 
-- LEF: `SIZE 190.08 BY 146.88`, the floorplan's die. VDD and VSS are pins on
-  M9 only (64 straps each); the obstructions cover M1 to M9 over the whole
-  outline, M8 included, so the chip reaches the supply from the Pad layer.
-  Signal pins by edge: north 357 on M5 (`rdr_`, `dec_`), east 388 on M4
-  (`mem_`), south 104 on M5 (scan, clocks and resets, `ahb_`), west 213 on
-  M4 (`cpx_`), as the floorplan places them (integration notes).
-- Liberty: the clock pins' insertion (earliest to latest register, from the
-  pin) is 401.7 to 494.3 ps (SS), 303.8 to 386.0 ps (TT) and 247.6 to
-  324.8 ps (FF) for `clk`, and 49.1 to 54.4, 37.4 to 41.4 and 30.8 to
-  34.1 ps for `hclk`. Every port arc meets its budget at its own corner,
-  counted from the mean register arrival from the pin (448.1, 336.3 and
-  273.1 ps for `clk`):
+The views of run r17 have been written by `make signoff`; their read-back (`make check-views`) has not been run on them yet.
 
-  | Corner | Least setup margin | Least hold margin |
-  |---|---|---|
-  | SS | +159.9 ps (`mem_tlb_refill_valid` in) | +54.4 ps (`scan_in[7]`) |
-  | TT | +299.5 ps (`cpx_ret_valid` in) | +36.8 ps (`scan_in[7]`) |
-  | FF | +367.1 ps (`cpx_ret_valid` in) | +23.1 ps (`ahb_hwdata[1]`) |
-
-- The views carry no on-chip-variation derate and no input driver: against
-  the budgets their arcs read up to 110 ps more setup margin at SS and up to
-  44 ps more hold margin at FF than the slice's own timing with the sign-off
-  constraints (a weakness listed above).
-- Not read: the SPEF and netlist contents, the GDS view file itself (sign-off
-  `drc` and `lvs` read `build/iex/6_final.gds`), the Liberty power tables.
-
+## Use
 ## Use
 
 Tools needed on the machine: the sign-off command `signoff`, Yosys with
