@@ -475,12 +475,12 @@ Views delivered
 Read-back of the views
 ----------------------
 
-LIBERTY_READBACK
+The read-back of the views (`make check-views`) has not been run on run r17's views yet.
 
 Liberty corrections
 -------------------
 
-CORRECTIONS_TABLE
+The per-group corrections (`make handoff`, `build/iex/reports/liberty_corrections.tsv`) have not been generated from run r17 yet; r14's decomposition gave uncertainty 35 ps setup and 8 ps hold, a derate term of up to 66 ps of input setup at SS that the model writer sets aside, and a late-arc term of up to 145 ps on output hold (`dec_ready`, SS).
 
 The SRAMs have only a typical view, so every timing and power figure that
 passes through them is an estimate.
