@@ -1,7 +1,7 @@
 # The worst hold paths at one corner with the sign-off constraints, each with
 # its launch and capture clock paths from the clock port and the clock
-# reconvergence pessimism removed, and the data wires' lengths from the routed
-# database.
+# reconvergence pessimism removed, and the data nets' load (cap field) and the spread of their
+# cells in the routed database.
 # Written for the scan paths that set hold at FF (SI pins fed straight from a
 # neighbouring flop's QN).
 
@@ -41,17 +41,34 @@ proc put {text} {
   lappend ::lines $text
 }
 
-proc wire_length {pin_name} {
-  set term [$::block findITerm $pin_name]
-  if {$term eq "NULL"} {
-    return "no pin"
+# The spread of the net's cells; the report's cap field gives its load.
+# dbWire's length reads no micrometres from Tcl (a pointer, or a count far
+# below the router's length), so the cells' places stand in for it.
+proc wire_figures {pin_name} {
+  set term [sta::sta_to_db_pin [sta_object $pin_name]]
+  if {$term eq "NULL" || $term eq ""} {
+    # A port: its net has the port's name.
+    set term [$::block findBTerm $pin_name]
+    if {$term eq "NULL"} {
+      error "hold_paths: no pin or port $pin_name in the database"
+    }
   }
   set net [$term getNet]
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return "[$net getName]: no wire"
+  if {$net eq "NULL"} {
+    error "hold_paths: no net on $pin_name in the database"
   }
-  format "%s: %.2f um" [$net getName] [expr {[$wire getLength] / double([$::block getDbUnitsPerMicron])}]
+  set name [$net getName]
+  set xs {}
+  set ys {}
+  foreach net_term [$net getITerms] {
+    set box [[$net_term getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set unit [expr {double([$::block getDbUnitsPerMicron])}]
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $unit}]
+  format "%s: %d cell pins, cells spread over %.2f um (x plus y)" $name [llength $xs] $span
 }
 
 set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count $count -endpoint_path_count 1]
@@ -59,19 +76,37 @@ if {![llength $ends]} {
   error "hold_paths: no hold path"
 }
 put "# Written by scripts/hold_paths.tcl from $::env(DB), $::env(SPEF), $::env(SDC), corner $corner"
-set index 0
+# A pin of a cell, or a port (no hierarchy separator: the netlist is flat),
+# by its exact name: get_pins would read the brackets in the names as
+# patterns.
+proc sta_object {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "hold_paths: no pin $name in the timing graph"
+  }
+  return $pin
+}
+
+# The path objects are read out before any report, since report_checks
+# frees the path ends that find_timing_paths returned.
+set paths {}
 foreach end $ends {
-  incr index
   set points [get_property $end points]
-  set start [get_property [lindex $points 0] pin]
-  set finish [get_property [lindex $points end] pin]
+  set pins [lmap point $points {get_full_name [get_property $point pin]}]
+  lappend paths [list $pins [get_property $end slack]]
+}
+set index 0
+foreach path $paths {
+  incr index
+  lassign $path pins slack
+  set start [lindex $pins 0]
+  set finish [lindex $pins end]
   put ""
-  put [format "path %d: %s to %s, hold slack %+.1f ps" $index [get_full_name $start] [get_full_name $finish] \
-    [get_property $end slack]]
+  put [format "path %d: %s to %s, hold slack %+.1f ps" $index $start $finish $slack]
   # The path with both clock paths expanded from the clock port, and the
   # clock reconvergence pessimism that their common part removes.
   sta::redirect_string_begin
-  report_checks -from $start -to $finish -path_delay min -format full_clock_expanded -digits 1
+  report_checks -from [sta_object $start] -to [sta_object $finish] -path_delay min -format full_clock_expanded -fields {cap slew fanout} -digits 1
   set text [sta::redirect_string_end]
   if {![regexp {slack \((MET|VIOLATED)\)} $text]} {
     error "hold_paths: path $index: report_checks gave no slack line"
@@ -79,10 +114,10 @@ foreach end $ends {
   foreach line [split [string trimright $text] \n] {
     put "  $line"
   }
-  foreach point [lrange $points 0 end-1] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output"} {
-      put "  wire from [get_full_name $pin]: [wire_length [get_full_name $pin]]"
+  foreach pin [lrange $pins 0 end-1] {
+    set object [sta_object $pin]
+    if {[get_property $object direction] eq ([string first / $pin] >= 0 ? "output" : "input")} {
+      put "  wire from $pin: [wire_figures $pin]"
     }
   }
 }
