@@ -439,11 +439,13 @@ include scripts/views.mk
 .DELETE_ON_ERROR:
 
 # HOLD PATHS
-# The worst hold paths at FF with their clock paths and data wires.
+# The worst hold paths at FF with their clock paths and data wires, and the
+# scan path that missed hold on a rebuild of release 1.0.
+HOLD_ENDPOINTS = gen_pipe[0].u_pipe.hold$$_SDFF_PN0_/SI
 $(REPORTS)/hold_paths_FF.txt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts/hold_paths.tcl $(FLOW_SDC) flow/corners.tcl
 	@mkdir -p $(LOGS)
 	env DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=fast SDC=$(FLOW_SDC) OUTPUT=$@ \
-	  openroad -exit -no_init -threads 4 scripts/hold_paths.tcl > $(LOGS)/hold_paths_FF.log 2>&1 \
+	  ENDPOINTS='$(HOLD_ENDPOINTS)' openroad -exit -no_init -threads 4 scripts/hold_paths.tcl > $(LOGS)/hold_paths_FF.log 2>&1 \
 	  || { tail -5 $(LOGS)/hold_paths_FF.log; rm -f $@; exit 1; }
 
 hold-paths: $(REPORTS)/hold_paths_FF.txt

@@ -65,10 +65,15 @@ proc wire_figures {pin_name} {
     lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
     lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
   }
+  foreach port_term [$net getBTerms] {
+    set box [$port_term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
   set unit [expr {double([$::block getDbUnitsPerMicron])}]
   set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $unit}]
-  format "%s: %d cell pins, cells spread over %.2f um (x plus y)" $name [llength $xs] $span
+  format "%s: %d pins, cells and ports spread over %.2f um (x plus y)" $name [llength $xs] $span
 }
 
 set ends [find_timing_paths -path_delay min -sort_by_slack -group_path_count $count -endpoint_path_count 1]
@@ -94,6 +99,18 @@ foreach end $ends {
   set points [get_property $end points]
   set pins [lmap point $points {get_full_name [get_property $point pin]}]
   lappend paths [list $pins [get_property $end slack]]
+}
+# Endpoints named in ENDPOINTS are reported besides, worst path each.
+if {[info exists ::env(ENDPOINTS)]} {
+  foreach name $::env(ENDPOINTS) {
+    set named [find_timing_paths -to [sta_object $name] -path_delay min -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $named]} {
+      error "hold_paths: no hold path ends at $name"
+    }
+    set end [lindex $named 0]
+    lappend paths [list [lmap point [get_property $end points] {get_full_name [get_property $point pin]}] \
+      [get_property $end slack]]
+  }
 }
 set index 0
 foreach path $paths {
