@@ -112,6 +112,12 @@ if {[info exists ::env(ENDPOINTS)]} {
       [get_property $end slack]]
   }
 }
+# How many endpoints lie under 5 and 10 ps of hold slack (the SDC is in ps).
+# Each search frees the path ends of the one before, so it comes last.
+foreach limit {5 10} {
+  set under [find_timing_paths -path_delay min -slack_max $limit -group_path_count 1000000 -endpoint_path_count 1]
+  put "endpoints with hold slack under $limit ps: [llength $under]"
+}
 set index 0
 foreach path $paths {
   incr index
