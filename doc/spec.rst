@@ -1150,7 +1150,10 @@ machine of the same kind agreed to the clock tree and then parted by 1 ps at
 global routing, 1 ps at detailed routing and 4 ps of hold at FF at the end,
 where r14 had met hold by 1.5 ps and the rebuild missed it by 2.3 ps. The
 4 to 6 ps that a block can lose in flat timing at the top argue for the same
-figure.
+figure. Runs r17 and r18, with the same flow and thread counts on two
+machines, gave the same 27 recorded sign-off figures; with the margins below,
+r18 signed off with +8.5 ps of hold at FF (+8.4 ps in shift) and +12.9 ps of
+setup at SS.
 
 The routed database is therefore repaired to 10 ps of setup and hold in the
 ECO stage. The ECO clean-up stage routes the nets under router markers again,
@@ -1228,7 +1231,9 @@ levels of its tree. The delay buffers pad the free branches to the depth of
 the gated ones, so the insertion follows the deepest gate hierarchy. The
 late-branch step removes only the padding that overshoots. In run r13, with
 that step and the SRAM gates at ICGx3, the registers' arrival spans 467.9 to
-559.9 ps (skew 92.0 ps, against 116.2 ps in r12), and run r14 repeats it;
+559.9 ps (skew 92.0 ps, against 116.2 ps in r12), run r14 repeats it, and
+run r18, with the buffers without loads removed, spans 472.8 to 562.5 ps
+(skew 89.8 ps);
 the latest register now hangs on the free register tree behind ten delay
 buffers (231 ps), and the earliest behind six and the DC gate. Fewer gate
 levels, for example no per-entry gates in the micro-TLB, would shorten the

@@ -199,3 +199,16 @@ tool lines, the cause and the fix.
      - not read
      - 14,826.5 with macros
      - 69,016 without fill
+   * - r18
+     - 3b8e0a8 (flow of 80187ab, RTL of fac1136), clean checkout on a new
+       machine, locked limits beside the clone, one uninterrupted run;
+       release 1.0.1
+     - whole ``make place`` and ``make signoff``: SIGNOFF PASS, 29 groups
+       with ``lock``, own checks pass; ``--release`` SIGNOFF PASS, 30 groups
+     - +12.9 (sign-off, extracted)
+     - 0
+     - +8.5 func, +8.4 shift (FF, sign-off)
+     - 0
+     - 0 router violations; DRC passes
+     - 14,826.5 with macros
+     - 69,016 without fill

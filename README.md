@@ -7,84 +7,87 @@ file through a crossbar with full bypass, and executes them in two integer pipes
 and a load/store pipe with a 16-entry micro-TLB and a 16 KB four-way data cache
 in twelve SRAM macros. It is one flat block, `iex`, on ASAP7 at 850 MHz.
 
-<img src="runs/r13_final.png" alt="routed layout, runs r13 and r14" width="650">
+<img src="runs/r18_final.png" alt="routed layout, run r18" width="650">
 
 ## Targets and results
 
-Run r17, one uninterrupted `make place NUM_CORES=8` and `make signoff
-NUM_CORES=14 ROUTE_THREADS=14 SIGNOFF_CORES=14` from a clean checkout of
-commit 80187ab, gave **SIGNOFF PASS** (28 groups passed; lock, frozen,
-antenna, levels, faults and record not applicable), every own check passed
-(`make signoff` exited with 0), and `signoff run --release` on its databases
-gave SIGNOFF PASS (29 groups). The locked limits were copied into the clone,
-but no locked-limit folder lay beside it, so the `lock` group compared
-nothing in either run: the resolution condition of a clean rebuild with the
-lock compared is not yet met, and the slice is not declared signed off from a
-clean checkout. In r17 the ECO hold stage closed at setup +12.9 ps at SS and
-hold +9.8 ps at FF, equal to the final stage's figures. r17's sign-off
-figures per group, hand-off figures, view read-back and Liberty corrections
-have not yet been read into this README; the table below is still r14's
-(`runs/r14_clean_signoff.rst`). Run names refer to `runs/index.rst`.
+The figures below come from run r18 (`runs/r18_clean_signoff.rst`), release
+1.0.1: commit 3b8e0a8 cloned into an empty folder on a new machine, the
+locked limits copied into it and a copy of them beside it, then one
+uninterrupted `make place NUM_CORES=8`, `make signoff NUM_CORES=14
+ROUTE_THREADS=14 SIGNOFF_CORES=14` and `signoff run signoff/iex.toml
+--release`. The recorded run gave **SIGNOFF PASS** (29 groups passed,
+`lock` among them; frozen, antenna, levels, faults and record not
+applicable), every own check passed (`make signoff` exited with 0), and the
+release run gave **SIGNOFF PASS** (30 groups, `record` included with all
+29 figures within 2%). Run names refer to `runs/index.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | met: WNS +6.0 ps at SS in func mode (sign-off, extracted), +644.9 ps in shift mode; +217.6 ps at TT, +294.7 ps at FF | r14 |
-| Hold and removal | 0 ps at FF, 8 ps uncertainty | met: +1.5 ps at FF, +11.7 ps at TT, +17.1 ps at SS, in both modes | r14 |
-| Port skew | 5% of the period (58.8 ps) | met: 45.1 ps at SS, 43.2 ps at TT, 42.4 ps at FF (latest `mem_tlb_inval_ack`, mean 473.0 ps at SS); r12 missed with 61.9 ps | r14 |
-| Clock slew | 60 ps | met: 43.2 ps at TT | r14 |
-| Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload`, r14 |
-| Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use`, r14 |
-| Size | about 50,000 instances (estimate) | 56,666 logic cells after synthesis, 68,763 instances routed without fill | r14 |
-| Starting utilization, aspect | 50%, 1.3:1 | 49.7%, core 185.76 x 142.56 um (1.303:1), fixed in the floorplan stage; 55.9% after routing | r14 |
-| Die area | 27,640 to 27,920 um2 | met: 27,919 um2 (190.08 x 146.88 um) | sign-off `goals`, r14 |
-| Idle standard-cell power | at most 15% of full load | 7.5% in both idle windows (1.375 mW against 18.277 mW) | `make check-idle-power`, r14 |
-| SLVT share | at most 25% of cells | 0% | `make check-slvt-share`, r14 |
-| Power grid | M8 and M9 | M9 straps 0.95 um, a strap of each net every 2.9 um; M8 straps 0.288 um over the rails, a pair every 5.4 um | `flow/pdn.tcl`, r14 |
-| Static IR drop | 2% per rail | met: 0.61% (4.27 mV) on VDD, 0.48% (3.37 mV) on VSS | sign-off `ir`, r14 |
-| Power | measured | 45.4 mW in the workload, 36.5 mW of it in the SRAMs (Liberty and the specification's addition) | sign-off `power`, r14 |
-| Routing | no router violation | met: 0 after the ECO clean-up stage (the ECO stage's router had left 155 markers) | r14 |
-| Gate-level simulation | every run on both netlists | 24 of 24 | r14 |
-| DRC | no class of error beyond a stock block's | met in the 60 of 300 windows drawn | r14 |
-| LVS, equivalence | pass | pass | r14 |
-| Coverage | 90% of lines and branches | 99.80% of lines, 98.98% of branches | r14 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20; the five survivors are listed with their reasons in the specification | r14 |
-| Four-state run | no control output unknown after reset | passes (903 samples) | `make check-four-state`, r14 |
-| Scan | full scan, 8 chains (7 clk, 1 hclk) | 7,449 flops in 8 chains, shift simulation passes | `make check-scan-shift`, r14 |
-| Clock figures | measured | `clk` insertion 467.9 to 559.9 ps at SS (skew 92.0 ps; r12 116.2 ps), 245.8 to 311.0 ps at FF; `hclk` skew 3.5 ps; each level of the latest and earliest path in the run record | `make check-clock-figures`, r14 |
-| Error counter saturation (mutant 14) | the counter stops at 0xFFFF | passes: 0xFFFF after 65,536 errors | `make check-error-saturation`, r14 |
+| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | met: WNS +12.9 ps at SS in func mode (sign-off, extracted), +649.2 ps in shift mode; +209.5 ps at TT, +282.3 ps at FF | r18 |
+| Hold and removal | 0 ps at FF, 8 ps uncertainty; the flow keeps 5 ps at FF on every rebuild | met: +8.5 ps at FF in func, +8.4 ps in shift; +16.7 ps at TT, +19.1 ps at SS in both modes; no endpoint under 5 ps at FF, 48 under 10 ps (`make hold-paths`) | r18 |
+| Port skew | 5% of the period (58.8 ps) | met: 43.2 ps at SS, 40.6 ps at TT, 40.1 ps at FF (latest `mem_tlb_inval_ack`, mean 477.3 ps at SS); r12 missed with 61.9 ps | r18 |
+| Clock slew | 60 ps | met: 43.5 ps at TT | r18 |
+| Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload`, r18 |
+| Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use`, r18 |
+| Size | about 50,000 instances (estimate) | 56,680 logic cells after synthesis, 69,016 instances routed without fill | r18 |
+| Starting utilization, aspect | 50%, 1.3:1 | 49.7%, core 185.76 x 142.56 um (1.303:1), fixed in the floorplan stage; 56.0% after routing | r18 |
+| Die area | 27,640 to 27,920 um2 | met: 27,919 um2 (190.08 x 146.88 um) | sign-off `goals`, r18 |
+| Idle standard-cell power | at most 15% of full load | 7.5% in both idle windows (1.369 mW against 18.277 mW) | `make check-idle-power`, r18 |
+| SLVT share | at most 25% of cells | 0% (R 52,414, L 13,115 of 65,529 cells) | `make check-slvt-share`, r18 |
+| Power grid | M8 and M9 | M9 straps 0.95 um, a strap of each net every 2.9 um; M8 straps 0.288 um over the rails, a pair every 5.4 um | `flow/pdn.tcl`, r18 |
+| Static IR drop | 2% per rail | met: 0.61% (4.27 mV) on VDD, 0.48% (3.37 mV) on VSS | sign-off `ir`, r18 |
+| Power | measured | 45.36 mW in the workload, 36.5 mW of it in the SRAMs (9.27 mW from their views and the specification's 27.2 mW addition) | sign-off `power`, r18 |
+| Routing | no router violation | met: 0 after the ECO stage | r18 |
+| Gate-level simulation | every run on both netlists | 24 of 24 | r18 |
+| DRC | no class of error beyond a stock block's | met | r18 |
+| LVS, equivalence | pass | pass | r18 |
+| Coverage | 90% of lines and branches | 99.80% of lines, 98.98% of branches | r18 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20; the survivors are listed with their reasons in the specification | r18 |
+| Four-state run | no control output unknown after reset | passes (903 samples) | `make check-four-state`, r18 |
+| Scan | full scan, 8 chains (7 clk, 1 hclk) | 7,449 flops in 8 chains, shift simulation passes | `make check-scan-shift`, r18 |
+| Clock figures | measured | `clk` insertion 472.8 to 562.5 ps at SS (skew 89.8 ps), 248.6 to 311.8 ps at FF (skew 63.2 ps); `hclk` skew 3.4 ps at SS; each level of the latest and earliest path in the run's log | `make check-clock-figures`, r18 |
+| Error counter saturation (mutant 14) | the counter stops at 0xFFFF | passes: 0xFFFF after 65,536 errors | `make check-error-saturation`, r18 |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is run r14 at commit 939123d: the RTL of fac1136, the flow and
-constraints of that commit, the views of `make views`, and the notes in
-`doc/` on r14's figures (`make handoff`, `runs/r14_handoff.txt`).
-`signoff run signoff/iex.toml --record` gave SIGNOFF PASS on r14's
-databases, and `signoff run signoff/iex.toml --release` on the same
-databases, after the recorded run, gave **SIGNOFF PASS** (30 groups passed,
-`record` included with 29 figures within 2%; frozen, antenna, levels and
-faults not applicable; 1,496 s). Later commits add `make handoff` and
-change the notes, the README and the run records only. Release 1.0 does not
-rebuild to SIGNOFF PASS everywhere: the rebuild described above failed hold
-at FF by 2.3 ps.
+Release 1.0.1 is run r18 at commit 3b8e0a8: the RTL of fac1136 (frozen),
+the flow and constraints of 80187ab, the views of `make views` in that run,
+and the notes in `doc/` on r18's figures (`make handoff`,
+`runs/r18_handoff.txt`). Later commits change the scripts that read a
+finished run (`make hold-paths`), the notes, the README and the run
+records; none changes a flow stage, the constraints or the RTL.
 
-To rebuild it from a clean checkout:
+To rebuild it from a clean checkout, with the locked limits both copied in
+and beside the clone (`signoff run` compares the copy beside it):
 
     git clone <this repository> iex && cd iex
     rsync -rl --exclude pending <locked limits>/ .
     make place NUM_CORES=8
     make signoff NUM_CORES=14 ROUTE_THREADS=14 SIGNOFF_CORES=14
     signoff run signoff/iex.toml --release
-    make handoff
+    make handoff check-views
 
-Runs do not repeat exactly. Placement at 8 threads gave the same cells and
-places in r12, r13 and r14, but r13 and r14, with the same clock-tree stage
-inputs and 14 threads on one machine, differ in the orientation of one cell
-(`_080924_`, MY against R0) after the clock-tree stage, and their wires differ
-from the routing stage on (`make digests` prints a hash of each stage
-database's cells and wires). Their timing summaries agreed to 0.1 ps, while
-the rebuild on another machine parted from r14 by 4 ps of hold at the fast
-corner. The flow must therefore close with margin rather than on one build's
-wires.
+Release 1.0 (run r14, commit 939123d) passed on one machine, and a rebuild
+of it on another machine of the same kind failed hold at FF by 2.3 ps on a
+scan path (`m_issue_ok` to `gen_pipe[0].u_pipe.hold/SI`), with the ECO hold
+stage's closing lines misread and views that could not be used outside
+this repository. Release 1.0.1 closes these (run record r18, Findings of
+the release 1.0 rebuild): hold at FF holds 8.4 ps of margin, the same scan
+path reads +21.7 ps, the hold stage's closing lines equal the final stage's,
+and each view is read back.
+
+Runs are not relied on to repeat exactly. r17 and r18, with the same flow
+and thread counts on two machines of the same kind, agree in the placement,
+global-route and final-stage figures kept for r17 and in all 27 figures
+that `signoff run --record` writes; r17's other stage reports and digests
+were not kept, so nothing more was compared. Earlier, r13 and r14 on one machine differed in one cell's
+orientation after the clock-tree stage and in their wires from routing on,
+and the release 1.0 rebuild parted from r14 by 4 ps of hold at FF; the cause
+was not found. `make digests` prints a hash of each stage database's cells
+and wires so that two builds can be compared stage by stage. The flow
+therefore closes with margin (5 ps of hold at FF and of setup at SS at
+sign-off) rather than on one build's wires.
 
 ## RTL freeze
 
@@ -99,12 +102,21 @@ its commit. CI runs coverage with the bench and the mutants.
 
 Closed:
 
-- one uninterrupted `make signoff` from a clean checkout at one commit
-  (r14) with SIGNOFF PASS, every own check passing, and the release run's
-  SIGNOFF PASS
+- one uninterrupted `make place` and `make signoff` from a clean checkout
+  with the locked limits compared (r18, release 1.0.1) with SIGNOFF PASS,
+  every own check passing, and the release run's SIGNOFF PASS; hold at FF
+  +8.5 ps in func and +8.4 ps in shift, setup at SS +12.9 ps
+- the findings of the release 1.0 rebuild (run record r18): hold margin
+  kept by the ECO stage's repair to 10 ps and the ECO hold stage's 8 ps aim
+  with delay cells; the ECO hold stage's closing lines equal the final
+  stage's (+12.9 ps setup at SS, +9.8 ps hold at FF in the flow's timing);
+  the four clock buffers without loads removed in the clock-tree stage;
+  stand-alone SDC views per mode and corner; Liberty corrections per port
+  group and corner; the netlist, SPEF and SDC views read back in fresh
+  sessions
 - the specification, the interface (every port and register in tables, and
   the outcome wherever requests meet), the rebank note and the integration
-  notes on r14's measured figures (`make handoff`), and the review table in
+  notes on r18's measured figures (`make handoff`), and the review table in
   `doc/`
 - the full-size RTL (frozen), the reference model and the twelve-run
   testbench; all runs pass on the RTL and on both netlists, and coverage and
@@ -128,29 +140,25 @@ Closed:
 
 Open:
 
-- Clock insertion is 468 to 560 ps at SS (r14), about 45% of the period;
+- Clock insertion is 473 to 563 ps at SS (r18), about 45% of the period;
   most of it is the tree builder's delay-buffer padding of the free branches
   to the depth of the gated ones (specification, Clock tree). Fewer gate
   levels would shorten it at some cost in idle power (7.5% against 15%), an
   RTL change after the freeze that has not been made.
 - The M8 straps meet the limit but change the drop by 0.01 mV: the SoC feeds
   every M9 strap at the same rows, so little current flows between them.
-- Hold at FF rests on too small a margin: r14 met it by 1.5 ps, and a
-  rebuild elsewhere missed by 2.3 ps on the same scan path, whose capture
-  clock comes 85 ps after its launch. The ECO stage now repairs hold and
-  setup to 10 ps, and the ECO hold stage aims at 8 ps for both, swapping Vt
-  and then adding delay cells with an ECO route where no swap is left; the
-  run that shows it on a clean checkout has not been made yet.
-- The ECO hold stage's closing lines read setup -636.4 ps at SS in r14 and
-  -633.3 ps on the rebuild, where the final stage read +6.0 and +8.2 ps.
-  The stage now reads its figures after a full timing update and stops if
-  the timer's worst slack differs from its worst enumerated path.
-- The SDC views source the sign-off command's helper and compute the port
-  delays inside the session; the Liberty views read up to 110 ps more setup
-  and 44 ps more hold margin than the slice's own timing; the netlist and
-  SPEF views have not been read back (see Views).
-- The ECO stage's own router stops with 155 markers after a DRT-1231
-  restart (r13 and r14); the clean-up stage that follows it removes them.
+- The ECO hold stage's delay-cell step with its ECO route has not run in a
+  full build: in r18 hold at FF was already above its 8 ps aim when the
+  stage began.
+- The cause of the run-to-run differences of r13 and r14 (one cell's
+  orientation after the clock-tree stage) was not found.
+- The flow's final stage reads hold at FF +9.8 ps where sign-off reads
+  +8.5 ps on an input port path (r18); the flow picks the port delays'
+  reference register with both corners loaded, sign-off with one. Not traced
+  further.
+- In r13 and r14 the ECO stage's own router stopped with 155 markers after
+  a DRT-1231 restart, which the clean-up stage removed; r18's ECO stage
+  routed with 0 violations, so the clean-up stage had nothing to do.
 
 Weaknesses found and not removed:
 
@@ -158,21 +166,24 @@ Weaknesses found and not removed:
   since its run takes about 34 CPU seconds against the check's 12;
   `make check-error-saturation` shows the case.
 - The bench answers a redirect only four cycles after it leaves.
-- The Liberty views carry no on-chip-variation derate: an arc reads up to
-  110 ps more setup margin and 44 ps more hold margin against its port
-  budget than the slice's own timing finds at the same port (r14, integration
-  notes). A chip analysis must add the slice's 5% derate itself. Each output
-  has one clock-to-output arc, so the fast view gives no separate early
-  figure for hold.
+- The Liberty views carry no on-chip-variation derate, uncertainty or input
+  driver, and each output has one clock-to-output arc from its late paths,
+  since that is what the model writer gives: an arc reads up to 119.2 ps
+  more setup margin (`mem_` inputs at SS; 512.3 ps on `rst_n`, whose
+  maximum-delay bound no arc carries) and 154.7 ps more hold margin
+  (`dec_` outputs at SS) than the slice's own timing at the same port (r18).
+  The integration notes (Liberty corrections) give the correction per port
+  group, direction, check and corner; with it every group lies within
+  2.0 ps of the slice's own timing.
 - Sign-off's timing listing keeps the worst path of each endpoint only, so
   it can show a port with more margin than its worst path has (`dec_valid`
-  +193.8 ps against +120.7 ps at SS in r14); the integration notes quote
+  +194.4 ps against +116.5 ps at SS in r18); the integration notes quote
   `make handoff`'s worst path of any port.
-- Four clock-tree buffers drive nothing in r13 and r14
-  (`delaybuf_41_clk`, `clkbuf_4_15__f_u_lsu.ag_clk` and two on
-  `u_miss.job_clk`). The clock-slew split leaves them, by moving every sink
-  of a buffer to new buffers beside it; the clock-tree stage now removes
-  them, and the final stage stops on any buffer that drives nothing.
+- The clock-slew split leaves clock buffers that drive nothing, by moving
+  every sink of a buffer to new buffers beside it (four in r13, r14 and
+  r18). The clock-tree stage removes them after its timing repair and stops
+  if `check_loads` then finds one, and the own check `make check-loads`
+  runs it again on the final database.
 - Re-enabling the cache: the RTL registers the permission to issue memory
   operations one cycle late, so one memory operation can issue in the first
   core cycle after the CTRL write and run uncached beside the walk, where the
@@ -225,9 +236,20 @@ therefore read the clock-gate libraries from a temporary copy without that
 condition; a chip analysis in the same tool must do the same (`signoff help
 closing` documents the behaviour, and sign-off times these registers).
 
-The views of run r17 have been written by `make signoff`; their read-back (`make check-views`) has not been run on them yet.
+`make check-views` reads the views back, one mode and corner a fresh
+OpenROAD session: the netlist view with the kit's LEF and Liberty alone,
+the SPEF view on it, and the SDC view, then times the slice. On r18's views
+all six sessions passed: the netlist linked (65,541 instances of 131 cells,
+every cell with LEF and Liberty), the SPEF annotated every driver with a
+load (66,724 of 66,762; the 38 others drive nothing, such as unused
+`ahb_hwdata` inputs), every object query of the SDC matched (5,321 in func,
+5,324 in shift), `check_setup` was clean, and all 1,060 signal ports had a
+delay. Timed on the views, setup at SS read +12.9 ps and hold at FF +8.5 ps
+in func (+8.4 ps in shift), as sign-off. `make check-views-fail` fails as it
+should on a copy with one port renamed. The integration notes give each
+session's figures (Read-back of the views), and the Liberty corrections per
+port group and corner (`make handoff`).
 
-## Use
 ## Use
 
 Tools needed on the machine: the sign-off command `signoff`, Yosys with
@@ -242,7 +264,10 @@ under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make gds` | the flow on to the clock tree, routing, extraction, the ECO, ECO clean-up and ECO hold stages, finish, GDS and the placement and routed pictures |
 | `make views` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
 | `make signoff` | the flow to GDS and the views, every group of `signoff` (with `--record` into `runs/signoff.csv`), then the project's own checks whatever the verdict |
-| `make handoff` | after `make signoff`: the figures of the integration and rebank notes into `build/iex/reports/handoff.txt` (one timing session a corner) |
+| `make handoff` | after `make signoff`: the figures of the integration and rebank notes into `build/iex/reports/handoff.txt` (one timing session a corner), the Liberty corrections into `liberty_corrections.tsv` and each Liberty arc against the slice's own timing into `liberty_vs_sta.txt` |
+| `make check-views check-views-fail` | after `make views`: each SDC view read back with the netlist and SPEF views in a fresh session, one mode and corner a session; then a copy with one port renamed, which must fail |
+| `make hold-paths` | after `make signoff`: the worst hold paths at FF with both clock paths, and the count of endpoints under 5 and 10 ps |
+| `make digests` | a hash of each stage database's cells, places and wires, to compare two builds stage by stage |
 | `make checks own-checks-fail` | runs each own check on a broken input and expects it to fail |
 | `make check-error-saturation` | the bench's long error-counter saturation run (about 2 minutes with its build) |
 
@@ -250,7 +275,8 @@ CI takes 16 to 18 minutes: a clean-clone trial of `.ci/run` at commit 9802e5f
 (`env -i`, empty HOME, `nice 19`, beside the clock-tree stage of run r13)
 passed in 952 s, the CI run on main at fe6d7af passed in 1,044 s, and a
 clean-clone trial at 3530437 (the same way, beside nothing heavier than a
-timing session) passed in 992 s. Synthesis (349 s) and the early sign-off run (109 s) are
+timing session) passed in 992 s; the CI run on main at 3b8e0a8 passed in
+1,055 s. Synthesis (349 s) and the early sign-off run (109 s) are
 the longest steps; the quick placement took 130 + 170 s, where r12's CI spent
 1,839 s in timing-driven global placement alone.
 
@@ -258,5 +284,5 @@ the longest steps; the quick placement took 130 + 170 s, where r12's CI spent
 `signoff/iex.power.toml`, the sign-off power sources, is generated by the
 power-grid stage (`flow/pdn.tcl`) and held to it by the `rebuilt` group.
 `runs/signoff.csv` is written by `signoff run --record`; the committed copy
-comes from run r14 (equal to r13's). `runs/r13_drop.png` is drawn by `scripts/drop_map.py`
+comes from run r17, and r18 recorded the same 27 figures. `runs/r13_drop.png` is drawn by `scripts/drop_map.py`
 from the sign-off `ir` group's voltage lists.
