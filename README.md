@@ -25,7 +25,7 @@ release run gave **SIGNOFF PASS** (30 groups, `record` included with all
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | met: WNS +12.9 ps at SS in func mode (sign-off, extracted), +649.2 ps in shift mode; +209.5 ps at TT, +282.3 ps at FF | r18 |
-| Hold and removal | 0 ps at FF, 8 ps uncertainty; the flow keeps 5 ps at FF on every rebuild | met: +8.5 ps at FF in func, +8.4 ps in shift; +16.7 ps at TT, +19.1 ps at SS in both modes; no endpoint under 5 ps at FF, 48 under 10 ps (`make hold-paths`) | r18 |
+| Hold and removal | 0 ps at FF, 8 ps uncertainty; the project closes with at least 5 ps (specification, Closure margins) | met: +8.5 ps at FF in func, +8.4 ps in shift; +16.7 ps at TT, +19.1 ps at SS in both modes; no endpoint under 5 ps at FF, 48 under 10 ps (`make hold-paths`) | r18 |
 | Port skew | 5% of the period (58.8 ps) | met: 43.2 ps at SS, 40.6 ps at TT, 40.1 ps at FF (latest `mem_tlb_inval_ack`, mean 477.3 ps at SS); r12 missed with 61.9 ps | r18 |
 | Clock slew | 60 ps | met: 43.5 ps at TT | r18 |
 | Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload`, r18 |
