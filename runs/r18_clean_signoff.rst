@@ -228,6 +228,26 @@ reads as a pointer in Tcl), and the first mended version crashed (signal
 brought to ae8d33e once the release run had ended, and ``make hold-paths``
 there gave the figures of finding 1 (excerpt ``runs/r18_hold_paths.txt``).
 
+Probe of the ECO hold stage's delay cells
+-----------------------------------------
+
+r18's ECO hold stage had nothing to do, so its delay-cell step did not run.
+After the release run, a copy of ``flow/eco_hold.tcl`` with the hold aim
+raised from 8 to 14 ps (the only change) ran on r18's clean-up database and
+parasitics at 8 threads, into a scratch folder (996 s). Its summary:
+
+- hold rounds 1 to 5 swapped 153, 115, 93, 87 and 77 cells from LVT to RVT,
+  none back, and hold at FF read +9.0 ps after them, against +9.8 ps before:
+  the swaps did not raise the worst hold path
+- the resizer then added 194 delay cells, and the router ended with 0
+  violations; the stage's note reads "wires of 0 nets removed", since the
+  nets whose pins changed had no wires left when the script looked (every
+  net with two or more pins had wires at the end)
+- closing lines: setup +12.9 ps at SS, hold +13.7 ps at FF
+
+The probe's database was not taken through the final stage or sign-off, so
+its opens, DRC and sign-off timing were not checked.
+
 Layout pictures
 ---------------
 

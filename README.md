@@ -149,7 +149,11 @@ Open:
   every M9 strap at the same rows, so little current flows between them.
 - The ECO hold stage's delay-cell step with its ECO route has not run in a
   full build: in r18 hold at FF was already above its 8 ps aim when the
-  stage began.
+  stage began. A probe with the aim raised to 14 ps on r18's clean-up
+  database added 194 delay cells, routed them with 0 violations and closed
+  at +13.7 ps of hold at FF and +12.9 ps of setup at SS, but was not taken
+  through sign-off; its five rounds of Vt swaps (525 cells) left hold at FF
+  0.8 ps lower than before them (run record r18).
 - The cause of the run-to-run differences of r13 and r14 (one cell's
   orientation after the clock-tree stage) was not found.
 - The flow's final stage reads hold at FF +9.8 ps where sign-off reads
@@ -271,12 +275,13 @@ under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make checks own-checks-fail` | runs each own check on a broken input and expects it to fail |
 | `make check-error-saturation` | the bench's long error-counter saturation run (about 2 minutes with its build) |
 
-CI takes 16 to 18 minutes: a clean-clone trial of `.ci/run` at commit 9802e5f
+CI takes 8 to 18 minutes, by machine: a clean-clone trial of `.ci/run` at commit 9802e5f
 (`env -i`, empty HOME, `nice 19`, beside the clock-tree stage of run r13)
 passed in 952 s, the CI run on main at fe6d7af passed in 1,044 s, and a
 clean-clone trial at 3530437 (the same way, beside nothing heavier than a
 timing session) passed in 992 s; the CI run on main at 3b8e0a8 passed in
-1,055 s. Synthesis (349 s) and the early sign-off run (109 s) are
+1,055 s, and a clean-clone trial at b2724d9 (`env -i`, empty HOME,
+`nice 19`, on the machine of r18, beside a timing probe) in 455 s. Synthesis (349 s) and the early sign-off run (109 s) are
 the longest steps; the quick placement took 130 + 170 s, where r12's CI spent
 1,839 s in timing-driven global placement alone.
 
