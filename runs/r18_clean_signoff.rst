@@ -10,7 +10,7 @@ ROUTE_THREADS=14 SIGNOFF_CORES=14`` and ``signoff run signoff/iex.toml
 --release -j 10 --out build/signoff/release``, from 14:38 to 16:38
 (UTC), with no stage stopped, edited or run twice. The flow is that of
 80187ab (r17); the commits after it change only the README, the run
-records and the integration notes. ``make signoff`` exited with 0.
+records, the integration notes and ``runs/signoff.csv`` (r17's record). ``make signoff`` exited with 0.
 
 The own scripts that read the finished run without changing it (``make
 check-views check-views-fail handoff check-liberty-corrections-fail
@@ -53,9 +53,9 @@ Flow
 Stage times (s): synthesis 134, floorplan 10, power grid 55, scan swap 3,
 global placement 541, stitching 2, detailed placement 113 (8 threads);
 clock tree 511, routing 1,408, extraction 107, ECO 555, clean-up 2,
-extraction 116, hold 84, final 203, GDS 13, pictures 9, views 510
-(14 threads); sign-off 863 at ``-j 14``. This machine ran each stage in
-half of r14's time or less.
+extraction 116, hold 84, final 203, GDS 13, pictures 9, views 561
+(14 threads); sign-off 863 at ``-j 14``. This machine ran most stages in
+about half of r14's time.
 
 Sign-off
 --------
@@ -131,9 +131,9 @@ had ended (919 s), gave::
   SIGNOFF PASS iex: 30 passed; not applicable: frozen, antenna, levels,
   faults
 
-``lock`` again compared the 31 locked files, and ``record`` compared 29
-figures with the ``runs/signoff.csv`` that the recorded run had written;
-all lay within 2%.
+``lock`` again compared the 31 locked files, and ``record`` passed 29 of
+29 items: every figure is listed, and the 27 figures lay within 2% of the
+``runs/signoff.csv`` that the recorded run had written.
 
 Findings of the release 1.0 rebuild, before and after
 -----------------------------------------------------

@@ -19,8 +19,8 @@ ROUTE_THREADS=14 SIGNOFF_CORES=14` and `signoff run signoff/iex.toml
 --release`. The recorded run gave **SIGNOFF PASS** (29 groups passed,
 `lock` among them; frozen, antenna, levels, faults and record not
 applicable), every own check passed (`make signoff` exited with 0), and the
-release run gave **SIGNOFF PASS** (30 groups, `record` included with all
-29 figures within 2%). Run names refer to `runs/index.rst`.
+release run gave **SIGNOFF PASS** (30 groups, `record` included, its 27
+figures within 2% of the recorded run's). Run names refer to `runs/index.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
