@@ -14,8 +14,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 
 # TEST MODE
-# Scan shift: shift enabled, reset synchronizer and clock gates bypassed
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Scan test: scan_mode bypasses the reset synchronizer and holds every clock
+# gate open. scan_en is left free, so that its paths to the SE pin of every
+# scan flop and clock gate are timed on both clocks against its budget below,
+# and the capture cycle (scan_en at 0) is timed at the shift period too.
+set_case_analysis 1 [get_ports scan_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -59,13 +62,21 @@ set_input_delay {*}$fabric -min 0 [get_ports {ahb_* hresetn} -filter "direction 
 set_output_delay {*}$fabric -max 4000 [get_ports ahb_* -filter "direction == output"]
 set_output_delay {*}$fabric -min 0 [get_ports ahb_* -filter "direction == output"]
 
-# Chain 7 shifts on hclk, and scan_en reaches its flops too.
+# Chain 7 shifts on hclk, and scan_en reaches its flops too, with the same
+# 5,000 ps budget counted from hclk.
 set_input_delay {*}$fabric -max 5000 [get_ports {scan_in[7]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric -max 5000 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 set_input_delay {*}$fabric -max 5000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+# scan_en is one tester signal with a budget on each clock: its delay counted
+# from clk is checked at the clk registers and clock gates, and its delay
+# counted from hclk at the hclk ones. The two clocks are asynchronous, so the
+# other pairing would hold a transition to the crossing bound below, from a
+# clock edge that does not capture it; those two pairings are not timed.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # RESET
 # With the synchronizer bypassed, rst_n is driven by the tester like a scan input.

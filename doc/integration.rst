@@ -427,11 +427,12 @@ stages of six synchronizers and the two stages of the reset synchronizer.
    * - Shift (``shift``)
      - 1
      - 1
-     - Both clocks 100 MHz
+     - Both clocks 100 MHz, ``scan_en`` left free and timed
    * - Capture
      - 1
      - 0
-     - None. No constraint set times capture.
+     - The ``shift`` constraints, at 100 MHz: with ``scan_en`` free they time
+       the capture cycle too. No constraint set times capture at 850 MHz.
 
 ``scan_mode`` is static throughout test. It bypasses the reset synchronizer and
 holds every clock gate open. ``scan_en`` also enables every clock gate, so the

@@ -1130,7 +1130,7 @@ Clocks and margins
      - Same
    * - ``scan_mode``, ``scan_en``
      - Both 0
-     - Both 1
+     - ``scan_mode`` 1; ``scan_en`` free, timed on each clock
 
 Corners are SS (0.63 V, 100 C) for setup and hold, and FF for hold. The SRAMs
 have only a typical view, so every figure that rests on them is an estimate.
@@ -1309,7 +1309,7 @@ block, counted from the mean clock arrival at the registers. Minimum delays are
    * - ``scan_en`` in
      - ``clk`` and ``hclk``
      - Held at 0
-     - 5,000 ps
+     - 5,000 ps from each clock
      - Chosen, see below
    * - ``scan_in`` in
      - ``clk``, ``hclk`` for chain 7
@@ -1339,6 +1339,17 @@ whose share is set nowhere else, so they get half the period on each side. In
 ``shift`` the reset synchronizer is bypassed and the tester drives ``rst_n``
 like a scan input, so it takes the same budget. In ``func`` it is bounded to the
 synchronizer by one ``clk`` period with no hold check.
+
+``scan_en`` switches at each step between shifting and capture, so ``shift``
+leaves it free and holds only ``scan_mode`` at 1. Its setup and hold to the SE
+pin of every scan flop and clock gate are timed against 5,000 ps counted from
+``clk`` at the ``clk`` registers and from ``hclk`` at the ``hclk`` registers.
+The two clocks are asynchronous, so the pairings of a ``clk`` delay with an
+``hclk`` register and of an ``hclk`` delay with a ``clk`` register are false
+paths: each would hold the transition to the crossing bound from a clock edge
+that does not capture it. With ``scan_en`` free, ``shift`` also times the
+capture cycle (``scan_en`` at 0) at the 10 ns period. In ``func`` ``scan_en`` is
+held at 0.
 
 Drivers and loads
 -----------------

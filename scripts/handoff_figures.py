@@ -11,7 +11,7 @@ import tomllib
 from pathlib import Path
 
 CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
-PREFIXES = ["dec_", "rdr_", "mem_", "cpx_", "ahb_", "scan_"]
+PREFIXES = ["dec_", "rdr_", "mem_", "cpx_", "ahb_", "scan_en", "scan_"]
 
 
 def fail(message):
@@ -253,8 +253,8 @@ def read_facts(signoff, mode, corner):
     return facts
 
 
-def report_ports(signoff, corner, side, out):
-    facts = read_facts(signoff, "func", corner)
+def report_ports(signoff, corner, side, out, mode="func"):
+    facts = read_facts(signoff, mode, corner)
     ports = facts["port"]
     worst = {}
     for delay, kind, slack, end, start in facts["slack"]:
@@ -270,7 +270,7 @@ def report_ports(signoff, corner, side, out):
         if key not in worst or slack < worst[key][0]:
             worst[key] = (slack, port, end if direction == "in" else start)
     label = "setup" if side == "max" else "hold"
-    out(f"Sign-off {label} slack at ports, func {corner}:")
+    out(f"Sign-off {label} slack at ports, {mode} {corner}:")
     for (prefix, direction, kind), (slack, port, other) in sorted(worst.items()):
         out(f"  {prefix:10s} {direction:3s} {kind:9s} {slack:+9.1f} ps  {port} ({other})")
 
@@ -384,6 +384,9 @@ def main():
     report_ports(arguments.signoff, "SS", "max", out)
     report_ports(arguments.signoff, "FF", "min", out)
     report_ports(arguments.signoff, "TT", "min", out)
+    # scan_en is timed in shift only; func holds it at 0.
+    report_ports(arguments.signoff, "SS", "max", out, mode="shift")
+    report_ports(arguments.signoff, "FF", "min", out, mode="shift")
     report_drop(arguments.signoff, out)
     report_power(arguments.signoff, out)
     report_scan(arguments.reports, out)
