@@ -71,12 +71,15 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 set_input_delay {*}$fabric -max 5000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 # scan_en is one tester signal with a budget on each clock: its delay counted
-# from clk is checked at the clk registers and clock gates, and its delay
-# counted from hclk at the hclk ones. The two clocks are asynchronous, so the
-# other pairing would hold a transition to the crossing bound below, from a
-# clock edge that does not capture it; those two pairings are not timed.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+# from clk is timed at the clk registers and clock gates, and its delay
+# counted from hclk at the hclk ones. Counted from the other clock, the same
+# transition crosses between asynchronous clocks. The crossing bound below
+# counts from the launching edge and would take the port's 5,000 ps budget as
+# part of one core period, so this crossing is bounded to one shift period,
+# which holds the path inside the slice to the 5,000 ps left after the budget,
+# as at the registers of its own clock. It has no hold check (below).
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # RESET
 # With the synchronizer bypassed, rst_n is driven by the tester like a scan input.

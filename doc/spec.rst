@@ -1344,12 +1344,14 @@ synchronizer by one ``clk`` period with no hold check.
 leaves it free and holds only ``scan_mode`` at 1. Its setup and hold to the SE
 pin of every scan flop and clock gate are timed against 5,000 ps counted from
 ``clk`` at the ``clk`` registers and from ``hclk`` at the ``hclk`` registers.
-The two clocks are asynchronous, so the pairings of a ``clk`` delay with an
-``hclk`` register and of an ``hclk`` delay with a ``clk`` register are false
-paths: each would hold the transition to the crossing bound from a clock edge
-that does not capture it. With ``scan_en`` free, ``shift`` also times the
-capture cycle (``scan_en`` at 0) at the 10 ns period. In ``func`` ``scan_en`` is
-held at 0.
+The two clocks are asynchronous, so a delay counted from ``clk`` reaches the
+``hclk`` registers as a crossing, and one counted from ``hclk`` the ``clk``
+registers. The crossing bound of one ``clk`` period counts from the launching
+edge and would take the port's 5,000 ps as part of it, so these two pairings
+are bounded to one shift period instead (10,000 ps, which leaves the path
+inside the slice the same 5,000 ps as at the registers of its own clock), with
+no hold check. With ``scan_en`` free, ``shift`` also times the capture cycle
+(``scan_en`` at 0) at the 10 ns period. In ``func`` ``scan_en`` is held at 0.
 
 Drivers and loads
 -----------------
