@@ -184,15 +184,36 @@ $(BUILD)/5_eco_hold.odb: $(STAMPS)/eco_hold
 	$(call run,env SDC=$(FLOW_SDC) ROUTE_THREADS=$(ROUTE_THREADS) INPUT_DB=$(BUILD)/5_eco_clean.odb SPEF=$(BUILD)/5_eco_clean.spef OUTPUT_DB=$@ \
 	  openroad -exit -no_init flow/eco_hold.tcl,5_eco_hold)
 
-eco: $(BUILD)/5_eco_hold.odb
+# The shift constraints time paths that func leaves out: scan_en counted from
+# hclk at the hclk registers, and rst_n through the reset synchronizer's
+# bypass in the capture cycle. On fresh parasitics of the hold stage's
+# database, delay cells go where such a path is under the hold margin and func
+# cannot see them, and only their nets are routed again.
+SHIFT_SDC = constraints/iex_shift.sdc
+
+$(STAMPS)/extract_hold: $(BUILD)/5_eco_hold.odb FORCE
+	$(call stamp,build/platform/setup.done flow/extract.tcl flow/corners.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
+
+$(BUILD)/5_eco_hold_extract.spef: $(STAMPS)/extract_hold
+	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/5_eco_hold.odb OUTPUT_SPEF=$@ \
+	  openroad -exit -no_init flow/extract.tcl,5_extract_hold)
+
+$(STAMPS)/eco_shift: $(BUILD)/5_eco_hold_extract.spef FORCE
+	$(call stamp,build/platform/setup.done flow/eco_shift.tcl flow/clock_gate_liberty.tcl flow/extract.tcl flow/corners.tcl flow/checks.tcl $(FLOW_SDC) $(SHIFT_SDC) $(BUILD)/5_eco_hold.odb $<,$(VT_LIST) $(MACROS))
+
+$(BUILD)/5_eco_shift.odb: $(STAMPS)/eco_shift
+	$(call run,env SDC=$(FLOW_SDC) SHIFT_SDC=$(SHIFT_SDC) ROUTE_THREADS=$(ROUTE_THREADS) INPUT_DB=$(BUILD)/5_eco_hold.odb \
+	  SPEF=$(BUILD)/5_eco_hold_extract.spef OUTPUT_DB=$@ openroad -exit -no_init flow/eco_shift.tcl,5_eco_shift)
+
+eco: $(BUILD)/5_eco_shift.odb
 
 # FINAL DATABASE
 # Fill, the final database, DEF, netlist and parasitics.
-$(STAMPS)/final: $(BUILD)/5_eco_hold.odb FORCE
+$(STAMPS)/final: $(BUILD)/5_eco_shift.odb FORCE
 	$(call stamp,build/platform/setup.done flow/finish.tcl flow/scan_netlist.tcl flow/corners.tcl flow/checks.tcl $(FLOW_SDC) $<,$(VT_LIST) $(MACROS))
 
 $(BUILD)/6_final.odb: $(STAMPS)/final
-	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/5_eco_hold.odb openroad -exit -no_init flow/finish.tcl,6_final)
+	$(call run,env SDC=$(FLOW_SDC) INPUT_DB=$(BUILD)/5_eco_shift.odb openroad -exit -no_init flow/finish.tcl,6_final)
 
 final: $(BUILD)/6_final.odb
 
@@ -421,7 +442,7 @@ handoff: $(REPORTS)/handoff.txt $(REPORTS)/liberty_corrections.tsv $(REPORTS)/li
 # A hash of each stage database's cells and places and of its wires, so that
 # two builds can be compared stage by stage.
 STAGE_DBS = 2_floorplan 2_pdn 2_scan 3_1_place_global 3_2_scan_stitch 3_place 4_cts 5_route 5_eco 5_eco_clean \
-            5_eco_hold 6_final
+            5_eco_hold 5_eco_shift 6_final
 
 digests: $(foreach stage,$(STAGE_DBS),$(BUILD)/$(stage).odb) scripts/stage_digest.tcl
 	@rm -f $(REPORTS)/stage_digests.txt
