@@ -21,7 +21,8 @@ PLACE_MODE ?= full
 
 .PHONY: all setup synth floorplan pdn scan place cts route eco final gds image signoff views handoff digests ir ci ci-flow ci-function checks \
         check-floorplan check-withdrawn check-unconstrained check-unmatched check-illegal-macro \
-        check-unconnected-supply check-floorplan-fails check-scan-chains-fail check-unloaded-buffer check-liberty-corrections-fail FORCE
+        check-unconnected-supply check-floorplan-fails check-scan-chains-fail check-unloaded-buffer check-liberty-corrections-fail \
+        check-eco-shift-fail FORCE
 
 all: gds
 
@@ -330,7 +331,18 @@ check-unloaded-buffer: $(BUILD)/3_place.odb
 	$(call expect_failure,env DB=$< BREAK=unloaded_buffer CHECK=loads \
 	  openroad -exit -no_init scripts/flow_check.tcl,buffers that drive nothing)
 
-checks: check-unloaded-buffer check-withdrawn check-unconstrained check-unmatched check-illegal-macro \
+# The shift-mode ECO stage on constraints with 300 ps of hold uncertainty,
+# which puts func paths under its margin, must stop before it changes the
+# database.
+check-eco-shift-fail: $(BUILD)/5_eco_hold_extract.spef
+	@mkdir -p $(CHECKS)/eco_shift
+	sed 's/^set_clock_uncertainty -hold 8 /set_clock_uncertainty -hold 300 /' $(SHIFT_SDC) > $(CHECKS)/eco_shift/shift.sdc
+	@! cmp -s $(SHIFT_SDC) $(CHECKS)/eco_shift/shift.sdc || { echo "$@: no uncertainty raised"; exit 1; }
+	$(call expect_failure,env SDC=$(FLOW_SDC) SHIFT_SDC=$(CHECKS)/eco_shift/shift.sdc REPORTS=$(CHECKS)/eco_shift \
+	  INPUT_DB=$(BUILD)/5_eco_hold.odb SPEF=$< OUTPUT_DB=$(CHECKS)/eco_shift/eco_shift.odb \
+	  openroad -exit -no_init flow/eco_shift.tcl,would move func)
+
+checks: check-eco-shift-fail check-unloaded-buffer check-withdrawn check-unconstrained check-unmatched check-illegal-macro \
         check-unconnected-supply check-floorplan-fails check-scan-chains-fail
 
 # SIGN-OFF
