@@ -213,10 +213,16 @@ path from it has +116.5 ps).
      - 5,000 ps
      - +275.5 ps
      - +9.5 ps
-   * - ``scan_en``, ``scan_mode``
-     - ``clk`` (``scan_en`` also ``hclk``)
+   * - ``scan_en``
+     - ``clk`` and ``hclk``
      - held at 0
-     - 5,000 ps
+     - 5,000 ps from each clock
+     - shift: +3,007.3 ps (r19)
+     - shift: +13.3 ps (r19)
+   * - ``scan_mode``
+     - ``clk``
+     - held at 0
+     - held at 1
      -
      -
    * - ``rst_n``
@@ -225,6 +231,14 @@ path from it has +116.5 ps).
      - 5,000 ps
      - recovery +536.9 ps
      - removal +12.5 ps
+
+``scan_en`` is held at 0 in ``func`` and timed in ``shift`` only, so its
+row gives ``shift`` figures, from sign-off's listing: setup from its pin to
+the SE pin of every scan flop and clock gate, and hold. Its distribution is a
+chain of up to 25 BUFx16f that the flow's slew repair built (1,813 ps from
+the pin to the latest SE pin at SS in r19), well inside the budget but slower
+than a tree would be. ``scan_mode`` is static in test and held by case
+analysis in both modes, so no path from it is timed.
 
 Input hold at FF has 8.5 to 11.3 ps of margin in r18. A neighbour's clock may
 therefore lead the slice's mean arrival by no more than the neighbour's own
@@ -459,7 +473,8 @@ Views delivered
    * - Liberty
      - One view for each of SS, TT and FF, each written in a session with
        only its own corner loaded, without a driver on the ports, in
-       ``func`` only. The arcs carry no 5% derate and no clock uncertainty,
+       ``func`` only, so ``scan_en`` (held at 0 there) has no arc; its
+       ``shift`` budget is in the ``shift`` SDC views. The arcs carry no 5% derate and no clock uncertainty,
        the inputs no driver, and each output has one clock-to-output arc
        from its late paths. The corrections below give what the slice's own
        timing counts and an arc does not.

@@ -1163,6 +1163,15 @@ where no swap is left, by delay cells with an ECO route. The 3 ps between 8
 and 5 ps covers the new cells' wires and sign-off's own extraction, which has
 read within 1 ps of the flow's.
 
+These stages read the ``func`` constraints, with ``scan_en`` free. Two kinds
+of path exist in ``shift`` only: the tester's ``rst_n`` through the reset
+synchronizer's bypass, which ``scan_mode`` opens, and ``scan_en`` counted
+from ``hclk``. The ECO shift stage (``flow/eco_shift.tcl``) times ``shift``
+on fresh parasitics of the ECO hold stage's database and takes each path
+under 8 ps of hold at FF to 8 ps with delay cells where ``func`` cannot see
+them: on a ``scan_en`` branch, or on the input of a gate that ``scan_mode``
+also drives. A path under the margin anywhere else stops the stage.
+
 Clock tree
 ----------
 

@@ -234,11 +234,13 @@ The OpenROAD release here times the kit's clock gates wrongly when their
 `ENA` or `SE` input is held at 1: the CLK to GCLK arc is conditional on
 `(ENA) + (!ENA * SE)`, and the timer then disables the unconditional arc, so
 GCLK never rises and every register behind a gate goes untimed. In `shift`
-mode (`scan_en` held at 1) that left 9,250 endpoints unconstrained in the
-first `shift` views. `scripts/write_sdc_view.tcl` and `scripts/check_views.tcl`
-therefore read the clock-gate libraries from a temporary copy without that
-condition; a chip analysis in the same tool must do the same (`signoff help
-closing` documents the behaviour, and sign-off times these registers).
+mode (`scan_mode` forces every gate's enable, and `scan_en` was then held at
+1 too) that left 9,250 endpoints unconstrained in the first `shift` views.
+`scripts/write_sdc_view.tcl`, `scripts/check_views.tcl` and the ECO shift
+stage (`flow/clock_gate_liberty.tcl`) therefore read the clock-gate libraries
+from a temporary copy without that condition; a chip analysis in the same
+tool must do the same (`signoff help closing` documents the behaviour, and
+sign-off times these registers).
 
 `make check-views` reads the views back, one mode and corner a fresh
 OpenROAD session: the netlist view with the kit's LEF and Liberty alone,
@@ -265,14 +267,14 @@ under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` is signed off.
 |---|---|
 | `make -j 2 ci NUM_CORES=8` | the test command: lock, design, bench, coverage and mutants through `signoff`, beside the flow through a quick placement (no timing-driven placement, no repair), then the floorplan and scan check and the early sign-off run on the placed database |
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and stitching into `build/iex/` |
-| `make gds` | the flow on to the clock tree, routing, extraction, the ECO, ECO clean-up and ECO hold stages, finish, GDS and the placement and routed pictures |
+| `make gds` | the flow on to the clock tree, routing, extraction, the ECO, ECO clean-up, ECO hold and ECO shift stages, finish, GDS and the placement and routed pictures |
 | `make views` | GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC |
 | `make signoff` | the flow to GDS and the views, every group of `signoff` (with `--record` into `runs/signoff.csv`), then the project's own checks whatever the verdict |
 | `make handoff` | after `make signoff`: the figures of the integration and rebank notes into `build/iex/reports/handoff.txt` (one timing session a corner), the Liberty corrections into `liberty_corrections.tsv` and each Liberty arc against the slice's own timing into `liberty_vs_sta.txt` |
 | `make check-views check-views-fail` | after `make views`: each SDC view read back with the netlist and SPEF views in a fresh session, one mode and corner a session; then a copy with one port renamed, which must fail |
 | `make hold-paths` | after `make signoff`: the worst hold paths at FF with both clock paths, and the count of endpoints under 5 and 10 ps |
 | `make digests` | a hash of each stage database's cells, places and wires, to compare two builds stage by stage |
-| `make checks own-checks-fail` | runs each own check on a broken input and expects it to fail |
+| `make checks own-checks-fail` | runs each own check on a broken input and expects it to fail (`make checks` includes `check-eco-shift-fail`, the ECO shift stage on shift constraints with 300 ps of hold uncertainty, after `make eco`) |
 | `make check-error-saturation` | the bench's long error-counter saturation run (about 2 minutes with its build) |
 
 CI takes 8 to 18 minutes, by machine: a clean-clone trial of `.ci/run` at commit 9802e5f
