@@ -830,6 +830,15 @@ Obligations of the neighbouring units
   slice may hold has changed, on an address-space switch or an unmapping, and
   waits for ``mem_tlb_inval_ack``. The micro-TLB has no address-space tag, so
   nothing else removes a stale entry.
+- The decode unit must go on to offer the operation that it predicts after
+  every branch. The slice holds the branch's next address until that
+  operation is accepted and sends no redirect before then, so a fetch unit
+  that waits for a redirect after an indirect jump waits for ever.
+- While an invalidate waits for its acknowledge, the memory unit keeps
+  accepting miss requests and sending fill beats and drain pulses: the
+  acknowledge waits until no memory operation is in RR, AG, DC or the miss
+  register, and a miss ends only after ``mem_miss_ready``, its fill beats and
+  the drains of its line's stores.
 - The store buffer must accept every store request, since the request has no
   ready. The slice never has more than eight stores sent and not drained.
 - The complex unit must hold four dispatched operations, matching the slice's

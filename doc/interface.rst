@@ -93,8 +93,8 @@ Decode (north)
      - The slice accepts every valid slot in this cycle
 
 Slot *i* is transferred in a cycle in which ``dec_ready`` and ``dec_valid[i]``
-are both high. The slots of one cycle are in program order and the decode unit
-sends no gaps. ``dec_ready`` is high only in the cycles that the Specification's
+are both high. Any non-empty ``dec_valid`` pattern is allowed. The set slots
+hold consecutive operations in program order. ``dec_ready`` is high only in the cycles that the Specification's
 queue rule allows (the queue and its input register together hold at most
 ``QUEUE_DEPTH`` operations, 6 in this design, no cancel, no redirect, no TLB
 request outstanding, out of reset). Accepted operations pass through the input
@@ -127,6 +127,9 @@ A redirect follows a branch misprediction, with the branch's next address, or
 a micro-TLB refill without fault, with the address of the memory operation that
 missed. The first operation accepted after ``rdr_valid`` must be the one at
 ``rdr_target``. The decode unit may offer it from the cycle after ``rdr_valid``.
+After every branch the decode unit goes on to offer the operation that it
+predicts: the slice holds the branch's next address until that operation is
+accepted and reaches the queue head, and sends no redirect before then.
 
 Complex unit (west)
 -------------------
@@ -352,8 +355,9 @@ Memory unit (east)
      - At most one is outstanding. The answer can come from the cycle after the
        request and carries the requested virtual page.
    * - Invalidate
-     - ``mem_tlb_inval_valid`` stays high until the acknowledge and is dropped
-       in the cycle after it. The slice ignores it in that cycle.
+     - ``mem_tlb_inval_valid`` is high from the request up to and including
+       the acknowledge cycle, and low in the next cycle. The slice ignores it
+       in the acknowledge cycle.
 
 AHB (south)
 -----------
@@ -530,7 +534,10 @@ core reset resets them.
 - A tag parity error is found only by a tag read made while CTRL bit 1 is set.
   An error once found is counted and its way repaired even if the bit is
   cleared before that. Errors in several ways found by one read count once in
-  each way's counter.
+  each way's counter. An error is counted in the cycle after its job writes
+  that way's tag invalid, and a read returns the new count from the next
+  cycle; the counter rows under Where requests meet mean that counting
+  cycle.
 - The walk runs from the first cycle after a core reset, and after cache
   enable is set again as soon as no memory operation is in flight. STATUS bit 0
   reads 1 from its first cycle to its last.
@@ -565,8 +572,8 @@ there is the first cycle after the AHB reset.
        request outstanding, every micro-TLB entry invalid, round-robin pointer
        and victim counter at 0, 4 dispatch credits, CTRL 0x3, counters 0.
    * - Register file
-     - Not reset, and its contents after a core reset are not specified,
-       whether or not a result was being written when ``rst_n`` fell. A
+     - Its contents after a core reset are not specified, whether or not a
+       result was being written when ``rst_n`` fell. A
        register must be written before it is read after a core reset.
    * - Requests in flight
      - The slice forgets every miss, TLB request, invalidate, undrained store
@@ -757,9 +764,11 @@ Configuration registers
        DC, so a miss that started with the cache enabled still writes its fill
        and tags.
    * - Cache enable set again
-     - Memory issue stops, and the 64-cycle tag-clear walk runs once no memory
-       operation is in flight. Memory operations issue again after it, so no
-       line written before the cache was disabled can hit.
+     - One memory operation can issue in the first core cycle after the CTRL
+       write. It runs uncached, so it is not allocated. Memory issue then
+       stops, and the 64-cycle tag-clear walk runs once no memory operation
+       is in RR, AG, DC or the miss register. Memory operations issue again
+       after it, so no line written before the cache was disabled can hit.
    * - CTRL write while the walk runs
      - The walk always runs to its end. The cache is enabled at its end if bit
        0 is set then, and otherwise memory operations then issue with the
@@ -771,6 +780,10 @@ Configuration registers
        the miss corrupts the miss's next tag write. If that is the victim's
        valid write and checking is enabled, the miss reads its set again,
        counts the error and fills the line again with a second miss request.
+       If it is the victim's invalid write (injection armed before the miss
+       writes it, at rest for example), the fill's valid write then replaces
+       it with good parity, the read after the fill finds nothing, nothing is
+       counted, and the injection has cleared itself.
 
 Resets of one domain
 --------------------

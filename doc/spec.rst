@@ -289,10 +289,11 @@ Each decoded operation is 96 bits. Slot *i* of the decode port carries
      - ``pc``
      - The operation's own byte address, bits 38:2
 
-All 32 registers are real registers, with no register hardwired to zero. The
-register file is not reset. For integer, memory and complex operations, operand
-*a* is ``x[rs1]`` when ``rs1_valid`` is set and 0 otherwise, and operand *b* is
-``x[rs2]`` when ``rs2_valid`` is set and the sign-extended immediate otherwise.
+All 32 registers are real registers, with no register hardwired to zero. Their
+contents after a core reset are not specified. For every operation, operand *a*
+is ``x[rs1]`` when ``rs1_valid`` is set and 0 otherwise. For integer, memory
+and complex operations, operand *b* is ``x[rs2]`` when ``rs2_valid`` is set and
+the sign-extended immediate otherwise.
 Addresses are 39 bits and wrap modulo 2\ :sup:`39`.
 
 Integer functions
@@ -348,8 +349,11 @@ Branch functions
 A conditional branch compares *a* with *c*, where *c* is ``x[rs2]`` when
 ``rs2_valid`` is set and 0 otherwise. The immediate is always the offset. The
 next address is the target when the branch is taken and ``pc + 4`` when it is
-not. Every branch writes its link value ``pc + 4``, zero-extended from 39 bits,
-to ``rd`` when ``rd_valid`` is set.
+not. Every target, ``pc + imm`` included, has bits 1:0 cleared. Every branch
+writes its link value ``pc + 4``, zero-extended from 39 bits, to ``rd`` when
+``rd_valid`` is set. As for integer operations, only ``func[3:0]`` is decoded
+(0x18 acts as JAL), and codes 2, 3 and 10 to 15 of ``func[3:0]`` are never
+taken.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +395,7 @@ to ``rd`` when ``rd_valid`` is set.
      - JALR
      - Always
      - ``a + imm`` with bits 1:0 cleared
-   * - Others
+   * - 2, 3, 10 to 15
      -
      - Never
      -
@@ -464,7 +468,8 @@ The grouper looks at the three oldest entries and issues the longest prefix, in
 program order, that passes every rule below.
 
 - No source or destination of an operation matches the destination of an older
-  operation in the bundle. Every pair of register fields is compared.
+  operation in the bundle. Every pair of register fields is compared, and a
+  field whose valid bit is clear takes no part.
 - Each source is ready by the scoreboard in the cycle its operation reaches EX
   or AG.
 - A destination whose load or complex result is still pending is not written
@@ -476,8 +481,9 @@ program order, that passes every rule below.
   and for a store, a tracker entry free after counting stores already in RR,
   AG and DC).
 - Banks. At most two distinct registers read from each bank, where the bank is
-  ``reg[1:0]`` and only sources read from the register file count, not those
-  taken from a bypass.
+  ``reg[1:0]``. Every source read in RR counts, one that the register file
+  gives by write-through included. Only a source that EX or AG takes from the
+  W register of A0 or A1 does not.
 
 The port check compares the unit tags of the three slots, in the way that the
 dispatch scheduler of the graphic coprocessor compares the unit tags of its four
@@ -565,7 +571,8 @@ RR, AG, DC or the miss register, all 16 valid bits clear at the end of one cycle
 and the acknowledge pulses in the next. A refill in the cycle of the clear is not
 installed (its redirect still leaves and the operation misses again), and a
 refill in the acknowledge cycle or later is. The round-robin pointer is not
-changed.
+changed by the invalidate, but a refill in the cycle of the clear advances it
+although it installs nothing.
 
 Data cache
 ----------
@@ -646,13 +653,15 @@ Cache disabled
 Control register bit 0 enables the cache and is set after reset. While it is
 clear, no lookup hits, no fill, tag write or drain writes the arrays, and every
 tracker entry counts as a miss. A missing load completes from its fill beat as
-usual. Setting the bit again starts the tag-clear walk before any memory
-operation issues, so no line written before the cache was disabled can hit.
+usual. Setting the bit again starts the tag-clear walk, so no line written
+before the cache was disabled can hit. One memory operation can issue in the
+first core cycle after the write, before issue stops. It runs uncached, so it
+is not allocated.
 
 A change of the bit takes effect in the core domain one cycle after the bridge
 writes it. Each memory operation uses the setting that it sees in DC for the
 rest of its life, including its miss, and the walk of a re-enable starts once no
-memory operation is in AG, DC or the miss register.
+memory operation is in RR, AG, DC or the miss register.
 
 Stores and the store tracker
 ----------------------------
@@ -1347,7 +1356,8 @@ functional port keeps the share of the period that it has in ``func`` (530 of
 whose share is set nowhere else, so they get half the period on each side. In
 ``shift`` the reset synchronizer is bypassed and the tester drives ``rst_n``
 like a scan input, so it takes the same budget. In ``func`` it is bounded to the
-synchronizer by one ``clk`` period with no hold check.
+synchronizer by one ``clk`` period, and its minimum input delay of 0 ps gives
+the synchronizer's removal check.
 
 ``scan_en`` switches at each step between shifting and capture, so ``shift``
 leaves it free and holds only ``scan_mode`` at 1. Its setup and hold to the SE
@@ -1426,9 +1436,11 @@ the run table.
 The sustained mix is a stream scheduled as a compiler for this core emits it:
 about 50% single-cycle integer operations, 12% branches (one in twenty
 mispredicted), 22% loads that hit after warm-up, 11% stores and 5% complex
-operations. Each group of three consecutive operations is a legal bundle, each
-value is used no sooner than its producer's latency allows, and no bundle reads
-three distinct registers of one bank from the register file. The bench refills
+operations. The stream is cut into aligned groups of three, each a legal
+bundle, with a branch only in the last slot of its group, so that every
+redirect target starts a group. Each value is used no sooner than its
+producer's latency allows, counted in groups, and no bundle reads three
+distinct registers of one bank from the register file. The bench refills
 the queue at three operations a cycle and answers a redirect four cycles after
 it leaves.
 

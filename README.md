@@ -188,20 +188,14 @@ Weaknesses found and not removed:
   r18). The clock-tree stage removes them after its timing repair and stops
   if `check_loads` then finds one, and the own check `make check-loads`
   runs it again on the final database.
-- Re-enabling the cache: the RTL registers the permission to issue memory
-  operations one cycle late, so one memory operation can issue in the first
-  core cycle after the CTRL write and run uncached beside the walk, where the
-  specification says the walk runs first. The result is correct, but a load
-  issued there is not allocated. The RTL also waits for RR to be empty before
-  the walk, where the specification names AG, DC and the miss register.
-- The specification says the register file is not reset; the RTL clears all
-  32 registers on every core reset. The interface leaves the contents after a
-  core reset unspecified.
-- A micro-TLB refill in the clear cycle advances the replacement pointer and
-  writes an entry's page fields without setting it valid, where the
-  specification says the pointer is unchanged. It is not visible at the ports.
-- Parity injection armed while a miss writes the victim invalid corrupts only
-  that write; the fill then overwrites it and no error is counted.
+- Re-enabling the cache lets one memory operation issue in the first core
+  cycle after the CTRL write; it runs uncached beside the walk and is not
+  allocated (specification, Cache disabled; interface, Cache enable set
+  again). The result is correct.
+- Parity injection armed before a miss writes its victim invalid corrupts
+  only that write; the fill then overwrites it, no error is counted and the
+  injection has cleared itself (interface, CTRL write while a miss is in
+  progress).
 - The layout picture colours registers and gates by unit; synthesis renames
   the logic cells, so most cells are grey.
 
