@@ -482,4 +482,22 @@ $(REPORTS)/hold_paths_FF.txt: $(BUILD)/6_final.odb $(BUILD)/6_final.spef scripts
 	  || { tail -5 $(LOGS)/hold_paths_FF.log; rm -f $@; exit 1; }
 
 hold-paths: $(REPORTS)/hold_paths_FF.txt
-.PHONY: hold-paths check-liberty-corrections-fail
+
+# SCAN ENABLE PATHS
+# After make signoff: the worst setup at SS and hold at FF from scan_en to the
+# SE pins of the scan flops and of the clock gates, with the shift
+# constraints, into scan_en_paths_slow.txt and scan_en_paths_fast.txt. For
+# other constraints give SCAN_EN_SDC, SCAN_EN_TAG (a name for the reports)
+# and, where they time no scan_en path, REQUIRE_PATHS=0.
+SCAN_EN_SDC = $(SHIFT_SDC)
+SCAN_EN_TAG = shift
+REQUIRE_PATHS = 1
+scan-en-paths: $(BUILD)/6_final.odb $(BUILD)/6_final.spef
+	@mkdir -p $(LOGS) $(REPORTS)
+	for corner in slow fast; do \
+	  env DB=$(BUILD)/6_final.odb SPEF=$(BUILD)/6_final.spef CORNER=$$corner SDC=$(SCAN_EN_SDC) \
+	    REQUIRE_PATHS=$(REQUIRE_PATHS) OUTPUT=$(REPORTS)/scan_en_paths_$(SCAN_EN_TAG)_$$corner.txt \
+	    openroad -exit -no_init -threads 4 scripts/scan_en_paths.tcl > $(LOGS)/scan_en_paths_$(SCAN_EN_TAG)_$$corner.log 2>&1 \
+	  || { tail -5 $(LOGS)/scan_en_paths_$(SCAN_EN_TAG)_$$corner.log; rm -f $(REPORTS)/scan_en_paths_$(SCAN_EN_TAG)_$$corner.txt; exit 1; }; \
+	done
+.PHONY: hold-paths scan-en-paths check-liberty-corrections-fail

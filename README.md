@@ -267,6 +267,7 @@ under `$FLOW_HOME`. Only `SIGNOFF PASS` from `signoff` is signed off.
 | `make handoff` | after `make signoff`: the figures of the integration and rebank notes into `build/iex/reports/handoff.txt` (one timing session a corner), the Liberty corrections into `liberty_corrections.tsv` and each Liberty arc against the slice's own timing into `liberty_vs_sta.txt` |
 | `make check-views check-views-fail` | after `make views`: each SDC view read back with the netlist and SPEF views in a fresh session, one mode and corner a session; then a copy with one port renamed, which must fail |
 | `make hold-paths` | after `make signoff`: the worst hold paths at FF with both clock paths, and the count of endpoints under 5 and 10 ps |
+| `make scan-en-paths` | after `make signoff`: the worst setup at SS and hold at FF from `scan_en` to the SE pins of the scan flops and of the clock gates, with the `shift` constraints (`SCAN_EN_SDC`, `SCAN_EN_TAG` and `REQUIRE_PATHS=0` for constraints that time no such path), into `build/iex/reports/scan_en_paths_*.txt`; it fails where no path is timed unless told otherwise |
 | `make digests` | a hash of each stage database's cells, places and wires, to compare two builds stage by stage |
 | `make checks own-checks-fail` | runs each own check on a broken input and expects it to fail (`make checks` includes `check-eco-shift-fail`, the ECO shift stage on shift constraints with 300 ps of hold uncertainty, after `make eco`) |
 | `make check-error-saturation` | the bench's long error-counter saturation run (about 2 minutes with its build) |
