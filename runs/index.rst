@@ -212,3 +212,31 @@ tool lines, the cause and the fix.
      - 0 router violations; DRC passes
      - 14,826.5 with macros
      - 69,016 without fill
+   * - r19
+     - 11db9a4 (release 1.0.1's flow), clean checkout; then f2e9867 and
+       368ae2d, with ``make`` restarting the stages whose inputs changed
+       (run record r19)
+     - whole ``make place`` and ``make signoff``: SIGNOFF PASS, 29 groups,
+       twice; shift hold at FF +1.7 ps before the ECO shift stage, +10.0 ps
+       after it
+     - +10.4 (sign-off, extracted)
+     - 0
+     - +10.0 func, +10.0 shift (FF, sign-off)
+     - 0
+     - 0 router violations; DRC passes
+     - 14,829.1 with macros
+     - 69,049 without fill
+   * - r20
+     - f70c6eb (RTL of fac1136), clean checkout on a new machine, locked
+       limits beside the clone, one uninterrupted run; release 1.1
+     - whole ``make place`` and ``make signoff``: SIGNOFF PASS, 29 groups
+       with ``lock``, own checks pass; ``--release`` SIGNOFF PASS, 30
+       groups; ``scan_en`` timed in shift (+2,999.8 ps setup at SS,
+       +16.6 ps hold at FF)
+     - +12.9 (sign-off, extracted)
+     - 0
+     - +8.5 func, +8.4 shift (FF, sign-off)
+     - 0
+     - 0 router violations; DRC passes
+     - 14,826.5 with macros
+     - 69,016 without fill

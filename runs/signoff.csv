@@ -16,13 +16,13 @@ iex,bench_slots_lost_wrong_path,279
 iex,cell_area_um2,8756.14
 iex,core_area_um2,26481.9
 iex,die_area_um2,27919
-iex,excepted_endpoints,424
-iex,exceptions,11
+iex,excepted_endpoints,23080
+iex,exceptions,13
 iex,hold_slack_ns,0.008412
-iex,max_delays_ns,1.176
+iex,max_delays_ns,11.176
 iex,period_ns,1.176
 iex,power_mw,45.3553
 iex,setup_slack_ns,0.012945
 iex,synth_cells,63763
-iex,timed_endpoints,32245
+iex,timed_endpoints,39797
 iex,wire_length_um,560033
