@@ -10,8 +10,9 @@ R2-1 to R2-6 from the second. Every fix is part of the Specification.
 
 Bench runs are named by their plusargs (``test=miss``). The bench runs, the
 four-state Icarus run, the gate-level runs and the other sign-off checks named
-here all ran and passed in run r18, the clean-checkout run of release 1.0.1
-(``runs/r18_clean_signoff.rst``), as they had in r14, that of release 1.0;
+here all ran and passed in run r20, the clean-checkout run of release 1.1
+(``runs/r20_scan_enable_signoff.rst``), as they had in r18 and r14, those of
+releases 1.0.1 and 1.0;
 the placed timing at the slow corner was
 first read in runs r02 and r03. The run table in ``runs/`` records each run.
 

@@ -8,10 +8,10 @@ of them, one in each core. These notes give what the chip provides at the
 slice's boundary and what it gets there. Port behaviour is specified in the
 Interface document.
 
-Measured figures come from run r18, a whole ``make place`` and
-``make signoff`` from a clean checkout at commit 3b8e0a8 that gave SIGNOFF
+Measured figures come from run r20, a whole ``make place`` and
+``make signoff`` from a clean checkout at commit f70c6eb that gave SIGNOFF
 PASS. ``make handoff`` prints them again from any routed run, with the
-sign-off run's results beside it (excerpt in ``runs/r18_handoff.txt``).
+sign-off run's results beside it (excerpt in ``runs/r20_handoff.txt``).
 
 Outline and pins
 ================
@@ -20,7 +20,7 @@ The die is 190.08 x 146.88 um with the core 2.16 um inside each edge. The LEF
 obstructs M1 to M9 over the whole outline, so the chip routes nothing over the
 slice below the Pad layer. Every pin is 0.024 x 0.084 um, at least 0.192 um
 from the next and 5 um or more from a corner. Positions are along the edge from
-the die's lower-left corner, as read in r18's LEF.
+the die's lower-left corner, as read in r20's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ the die's lower-left corner, as read in r18's LEF.
      - Ports
      - Pins
      - Layer
-     - Run (r18)
+     - Run (r20)
    * - North
      - ``rdr_``, then ``dec_``
      - 357
@@ -64,7 +64,7 @@ Clocks
   slice.
 - In scan shift both clocks run at 100 MHz under the same names.
 - No clock is divided or generated inside the slice.
-- In r18 the four pins of the south run are ``clk`` at x = 124.09 um,
+- In r20 the four pins of the south run are ``clk`` at x = 124.09 um,
   ``rst_n`` at 124.28 um, ``hclk`` at 124.48 um and ``hresetn`` at
   124.67 um, all on M5. ``clk`` loads its driver with 17.1, 17.3 and 17.5 fF
   in the slow, typical and fast Liberty views, ``hclk`` with 3.8, 3.9 and
@@ -81,7 +81,7 @@ left out. Sign-off's own mean counts from the clock source through that
 driver. The Liberty views give the earliest and latest register from the pin,
 without a driver and without the 5% derate.
 
-.. list-table:: Clock insertion, run r18
+.. list-table:: Clock insertion, run r20
    :header-rows: 1
    :widths: 12 10 26 26 26
 
@@ -125,7 +125,7 @@ The twelve SRAM clock pins are clocked 494.3 to 523.8 ps after the source at
 SS (late edge), inside the registers' spread.
 
 The port registers must lie within 5% of the period (58.8 ps) of the mean. In
-r18 every ``clk`` port register does so, at most 43.2 ps from the mean at SS
+r20 every ``clk`` port register does so, at most 43.2 ps from the mean at SS
 (``mem_tlb_inval_ack``, against a mean of 477.3 ps), 40.6 ps at TT and
 40.1 ps at FF. Run r12 missed this at SS (61.9 ps, micro-TLB entry registers
 behind eleven delay buffers); since r13 the clock-tree stage moves such late
@@ -137,7 +137,7 @@ Port timing
 Every interface is registered on both sides. The budgets are the delays
 outside the slice, counted from the mean clock arrival at its registers, and
 every minimum delay is 0 ps. The table adds the worst slack of any path from
-or to the ports in r18, setup at SS and hold at FF, in ``func``, as
+or to the ports in r20, setup at SS and hold at FF, in ``func``, as
 ``make handoff`` reads it with the sign-off parasitics and constraints.
 Sign-off's own listing keeps the worst path of each endpoint only, so it can
 show more margin at a port (``dec_valid`` +194.4 ps at SS, where the worst
@@ -151,8 +151,8 @@ path from it has +116.5 ps).
      - Clock
      - ``func``
      - ``shift``
-     - Setup at SS (r18)
-     - Hold at FF (r18)
+     - Setup at SS (r20)
+     - Hold at FF (r20)
    * - ``dec_valid``, ``dec_op`` in
      - ``clk``
      - 530 ps
@@ -217,8 +217,8 @@ path from it has +116.5 ps).
      - ``clk`` and ``hclk``
      - held at 0
      - 5,000 ps from each clock
-     - shift: +3,007.3 ps (r19)
-     - shift: +13.3 ps (r19)
+     - shift: +2,999.8 ps
+     - shift: +16.6 ps
    * - ``scan_mode``
      - ``clk``
      - held at 0
@@ -233,14 +233,16 @@ path from it has +116.5 ps).
      - removal +12.5 ps
 
 ``scan_en`` is held at 0 in ``func`` and timed in ``shift`` only, so its
-row gives ``shift`` figures, from sign-off's listing: setup from its pin to
-the SE pin of every scan flop and clock gate, and hold. Its distribution is a
-chain of up to 25 BUFx16f that the flow's slew repair built (1,813 ps from
-the pin to the latest SE pin at SS in r19), well inside the budget but slower
-than a tree would be. ``scan_mode`` is static in test and held by case
+row gives ``shift`` figures, from sign-off's listing: setup at SS from its
+pin to the SE pin of every scan flop and clock gate, and hold at FF. The
+worst clock gate has +3,172.1 ps of setup and +43.7 ps of hold (``make
+scan-en-paths``). Its distribution is a chain of buffers that the flow's
+slew repair built, 24 BUFx16f and a BUFx2 on the latest path (1,820.2 ps
+from the pin to ``u_queue.incoming[204]``'s SE pin at SS in r20), well
+inside the budget but slower than a tree would be. ``scan_mode`` is static in test and held by case
 analysis in both modes, so no path from it is timed.
 
-Input hold at FF has 8.5 to 11.3 ps of margin in r18. A neighbour's clock may
+Input hold at FF has 8.5 to 11.3 ps of margin in r20. A neighbour's clock may
 therefore lead the slice's mean arrival by no more than the neighbour's own
 clock-to-output and wire delay.
 
@@ -254,11 +256,11 @@ every output with 10 fF. The load is 50 um of M4 or M5 wire at 0.17 fF/um
 - A neighbour whose port register lies more than about 50 um of wire from the
   pin needs a repeater on its side, within that distance of the pin.
 - An input must be driven at the pin at least as strongly as by a BUFx4.
-  Input pins load their driver with 0.68 to 6.65 fF at SS in r18 (the
+  Input pins load their driver with 0.68 to 6.65 fF at SS in r20 (the
   largest on ``mem_drain_valid``), and ``scan_mode`` with 20.6 fF.
 - Every output other than the constant ones leaves the slice from a BUFx2,
   and every input that is read meets a BUFx2 first, except ``scan_mode``,
-  which goes to logic gates, and the clocks, which meet a BUFx12 (r18).
+  which goes to logic gates, and the clocks, which meet a BUFx12 (r20).
 - ``ahb_hrdata[31:16]`` and ``rdr_target[1:0]`` are constant 0 and share one
   tie cell. ``ahb_htrans[0]`` and ``ahb_hwdata[31:3]`` are not read.
 
@@ -307,7 +309,7 @@ landing.
   as the 0.95 x 0.95 um square where the two straps cross.
 
 The static drop limit of 2% per rail is the slice's own share, from the
-landings down. Run r18 uses 0.61% of it on VDD (4.27 mV, at the way 1 tag
+landings down. Run r20 uses 0.61% of it on VDD (4.27 mV, at the way 1 tag
 macro) and 0.48% on VSS (3.37 mV, at the way 0 tag macro), with the
 workload's power at TT and 0.7 V. The data macros read at most 2.56 and
 2.73 mV and the standard cells 1.50 mV on either rail. The drop in the chip's
@@ -321,11 +323,11 @@ drop rests on the SRAMs' stated power and is an estimate.
    * - State
      - Power
    * - Workload (``test=workload``, TT)
-     - 45.36 mW (sign-off, r18), of which 36.5 mW in the SRAMs (9.3 mW from
+     - 45.36 mW (sign-off, r20), of which 36.5 mW in the SRAMs (9.3 mW from
        their views and the specification's 27.2 mW addition, an estimate)
        and 8.9 mW in the standard cells, averaged over the whole run
    * - Load window of the workload
-     - 18.277 mW of standard cells (own idle-power check, r18)
+     - 18.277 mW of standard cells (own idle-power check, r20)
    * - Idle, queue empty
      - 1.369 mW of standard cells, 7.5% of the load window
    * - Idle, load miss outstanding
@@ -334,7 +336,7 @@ drop rests on the SRAMs' stated power and is an estimate.
      - 1.547 mW, twelve macros at 0.129 mW of leakage in their views
        (estimate)
 
-The limit for both idle states is 15% of the load, and r18 meets it. The idle
+The limit for both idle states is 15% of the load, and r20 meets it. The idle
 check (``make check-idle-power``, one of the own checks of ``make signoff``)
 measures standard cells only, at the typical corner with the extracted
 parasitics.
@@ -400,7 +402,7 @@ overlapping and released in either order.
 Scan
 ====
 
-.. list-table:: Chains, run r18
+.. list-table:: Chains, run r20
    :header-rows: 1
    :widths: 14 14 14 58
 
@@ -493,7 +495,7 @@ Views delivered
 Read-back of the views
 ----------------------
 
-We ran ``make check-views`` on r18's views. It reads each SDC view back in a
+``make check-views`` ran on r20's views. It reads each SDC view back in a
 new OpenROAD process with the netlist view, that corner's SPEF view and the
 kit's LEF and Liberty, one process for each mode and corner
 (``scripts/check_views.tcl``). The six read-backs agree in everything but the
@@ -508,7 +510,7 @@ timing, and each ended with a pass.
   (Drivers and loads above). The log does not name the other 28, so the
   eight beyond those 30 inputs were not identified.
 - The ``func`` views make 5,321 object queries and the ``shift`` views
-  5,324, and every one of them matches an object. ``check_setup`` is clean.
+  5,329, and every one of them matches an object. ``check_setup`` is clean.
 - 1,060 ports have an input or output delay and none is without one. The
   other two ports are the clocks ``clk`` and ``hclk``.
 - The kit's two Liberty libraries with clock gates are read without the
@@ -516,7 +518,7 @@ timing, and each ended with a pass.
   disables the unconditional arc while that condition holds, so the
   registers behind a gate held open by case analysis would go untimed.
 
-.. list-table:: Worst slack on the views, run r18 (ps)
+.. list-table:: Worst slack on the views, run r20 (ps)
    :header-rows: 1
    :widths: 10 10 13 13 13 13 14 14
 
@@ -556,7 +558,7 @@ timing, and each ended with a pass.
      - SS
      - +649.2
      - +19.1
-     - +3,974.4
+     - +2,999.8
      - +19.1
      - +4,308.4
      - +114.2
@@ -564,7 +566,7 @@ timing, and each ended with a pass.
      - TT
      - +801.9
      - +16.7
-     - +4,249.8
+     - +3,443.9
      - +16.7
      - +4,381.4
      - +73.4
@@ -572,12 +574,12 @@ timing, and each ended with a pass.
      - FF
      - +884.9
      - +8.4
-     - +4,387.0
+     - +3,697.3
      - +8.4
      - +4,421.4
      - +50.8
 
-The Setup and Hold columns equal sign-off's worst slacks for r18 in the
+The Setup and Hold columns equal sign-off's worst slacks for r20 in the
 same mode and corner, among them +12.9 ps of setup at SS and +8.5 ps of hold
 at FF in ``func`` and +8.4 ps of hold at FF in ``shift``. The views alone
 therefore reproduce sign-off's worst slacks.
@@ -612,11 +614,11 @@ group's worst slack that this makes.
   ``write_timing_model`` gives each output one arc from its late paths and
   the arc's hold therefore reads the late arrival.
 
-The table gives r18's total, the Liberty arc's margin minus the slice's
+The table gives r20's total, the Liberty arc's margin minus the slice's
 slack, in ps, with its terms. Terms that are zero at every corner are left
 out.
 
-.. list-table:: Liberty corrections, run r18 (ps)
+.. list-table:: Liberty corrections, run r20 (ps)
    :header-rows: 1
    :widths: 10 14 8 8 8 52
 
@@ -808,11 +810,11 @@ out.
        reference 4.1 / 2.8 / 1.6
 
 Subtracting the total from a Liberty arc's margin brings every group within
-2.0 ps of the slice's own timing in r18. The largest remainder is on the
+2.0 ps of the slice's own timing in r20. The largest remainder is on the
 ``mem_`` outputs' setup at SS, where the Liberty view gives +211.5 ps, the
 slice +167.8 ps and the total 41.7 ps. ``make handoff`` makes this comparison
 too (``build/iex/reports/liberty_vs_sta.txt``), with a tolerance of 5.0 ps,
-and it passed for r18. ``make check-liberty-corrections-fail``, which moves
+and it passed for r20. ``make check-liberty-corrections-fail``, which moves
 the first slack of a copy of the table by 1 ps, was seen to fail, as it
 should.
 

@@ -21,13 +21,13 @@ from address bits 11:4.
 - A drain writes one macro, which suits a tracker that keeps whole merged
   doublewords, since the macro has no byte write mask.
 
-Effects in run r18
+Effects in run r20
 ==================
 
-Timing is that of run r18 at SS, with the sign-off parasitics and
+Timing is that of run r20 at SS, with the sign-off parasitics and
 constraints (5% OCV, 10% on the SRAMs), as ``make handoff`` prints it
 (``scripts/handoff_sta.tcl``, one session a corner; excerpt in
-``runs/r18_handoff.txt``). Every figure that passes through an SRAM rests on
+``runs/r20_handoff.txt``). Every figure that passes through an SRAM rests on
 its typical-only view and is an estimate. The eight-macro arrangement was
 never built, so no difference against it was measured.
 
@@ -36,7 +36,7 @@ never built, so no difference against it was measured.
    :widths: 17 83
 
    * - Item
-     - Run r18
+     - Run r20
    * - Read cycle (estimate)
      - The worst lookup runs from the way 2 tag macro to the load result
        register (``u_lsu.la_data[63]``) with +15.8 ps at SS (+289.8 ps at

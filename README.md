@@ -7,56 +7,64 @@ file through a crossbar with full bypass, and executes them in two integer pipes
 and a load/store pipe with a 16-entry micro-TLB and a 16 KB four-way data cache
 in twelve SRAM macros. It is one flat block, `iex`, on ASAP7 at 850 MHz.
 
-<img src="runs/r18_final.png" alt="routed layout, run r18" width="650">
+<img src="runs/r20_final.png" alt="routed layout, run r20" width="650">
 
 ## Targets and results
 
-The figures below come from run r18 (`runs/r18_clean_signoff.rst`), release
-1.0.1: commit 3b8e0a8 cloned into an empty folder on a new machine, the
-locked limits copied into it and a copy of them beside it, then one
+The figures below come from run r20 (`runs/r20_scan_enable_signoff.rst`),
+release 1.1: commit f70c6eb cloned into an empty folder on a new machine,
+the locked limits copied into it and a copy of them beside it, then one
 uninterrupted `make place NUM_CORES=8`, `make signoff NUM_CORES=14
 ROUTE_THREADS=14 SIGNOFF_CORES=14` and `signoff run signoff/iex.toml
 --release`. The recorded run gave **SIGNOFF PASS** (29 groups passed,
 `lock` among them; frozen, antenna, levels, faults and record not
 applicable), every own check passed (`make signoff` exited with 0), and the
 release run gave **SIGNOFF PASS** (30 groups, `record` included, its 27
-figures within 2% of the recorded run's). Run names refer to `runs/index.rst`.
+figures within 2% of the recorded run's). `scan_en` is timed in `shift`
+and meets its 5,000 ps budget with the closure margins. The layout is
+r18's (release 1.0.1) cell for cell: the layout stages had the same inputs
+and gave the same figures, and the new ECO shift stage found nothing to
+repair. Run names refer to `runs/index.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | met: WNS +12.9 ps at SS in func mode (sign-off, extracted), +649.2 ps in shift mode; +209.5 ps at TT, +282.3 ps at FF | r18 |
-| Hold and removal | 0 ps at FF, 8 ps uncertainty; the project closes with at least 5 ps (specification, Closure margins) | met: +8.5 ps at FF in func, +8.4 ps in shift; +16.7 ps at TT, +19.1 ps at SS in both modes; no endpoint under 5 ps at FF, 48 under 10 ps (`make hold-paths`) | r18 |
-| Port skew | 5% of the period (58.8 ps) | met: 43.2 ps at SS, 40.6 ps at TT, 40.1 ps at FF (latest `mem_tlb_inval_ack`, mean 477.3 ps at SS); r12 missed with 61.9 ps | r18 |
-| Clock slew | 60 ps | met: 43.5 ps at TT | r18 |
-| Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload`, r18 |
-| Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use`, r18 |
-| Size | about 50,000 instances (estimate) | 56,680 logic cells after synthesis, 69,016 instances routed without fill | r18 |
-| Starting utilization, aspect | 50%, 1.3:1 | 49.7%, core 185.76 x 142.56 um (1.303:1), fixed in the floorplan stage; 56.0% after routing | r18 |
-| Die area | 27,640 to 27,920 um2 | met: 27,919 um2 (190.08 x 146.88 um) | sign-off `goals`, r18 |
-| Idle standard-cell power | at most 15% of full load | 7.5% in both idle windows (1.369 mW against 18.277 mW) | `make check-idle-power`, r18 |
-| SLVT share | at most 25% of cells | 0% (R 52,414, L 13,115 of 65,529 cells) | `make check-slvt-share`, r18 |
-| Power grid | M8 and M9 | M9 straps 0.95 um, a strap of each net every 2.9 um; M8 straps 0.288 um over the rails, a pair every 5.4 um | `flow/pdn.tcl`, r18 |
-| Static IR drop | 2% per rail | met: 0.61% (4.27 mV) on VDD, 0.48% (3.37 mV) on VSS | sign-off `ir`, r18 |
-| Power | measured | 45.36 mW in the workload, 36.5 mW of it in the SRAMs (9.27 mW from their views and the specification's 27.2 mW addition) | sign-off `power`, r18 |
-| Routing | no router violation | met: 0 after the ECO stage | r18 |
-| Gate-level simulation | every run on both netlists | 24 of 24 | r18 |
-| DRC | no class of error beyond a stock block's | met | r18 |
-| LVS, equivalence | pass | pass | r18 |
-| Coverage | 90% of lines and branches | 99.80% of lines, 98.98% of branches | r18 |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20; the survivors are listed with their reasons in the specification | r18 |
-| Four-state run | no control output unknown after reset | passes (903 samples) | `make check-four-state`, r18 |
-| Scan | full scan, 8 chains (7 clk, 1 hclk) | 7,449 flops in 8 chains, shift simulation passes | `make check-scan-shift`, r18 |
-| Clock figures | measured | `clk` insertion 472.8 to 562.5 ps at SS (skew 89.8 ps), 248.6 to 311.8 ps at FF (skew 63.2 ps); `hclk` skew 3.4 ps at SS; each level of the latest and earliest path in the run's log | `make check-clock-figures`, r18 |
-| Error counter saturation (mutant 14) | the counter stops at 0xFFFF | passes: 0xFFFF after 65,536 errors | `make check-error-saturation`, r18 |
+| Core clock, setup | 850 MHz (1176 ps) at SS, 5% OCV, 35 ps | met: WNS +12.9 ps at SS in func mode (sign-off, extracted), +649.2 ps in shift mode; +209.5 ps at TT, +282.3 ps at FF | r20 |
+| Hold and removal | 0 ps at FF, 8 ps uncertainty; the project closes with at least 5 ps (specification, Closure margins) | met: +8.5 ps at FF in func, +8.4 ps in shift; +16.7 ps at TT, +19.1 ps at SS in both modes; no endpoint under 5 ps at FF, 48 under 10 ps (`make hold-paths`) | r20 |
+| `scan_en` in shift | 5,000 ps from each clock (specification, Port budgets), with the closure margins | met: setup +2,999.8 ps at SS (`u_queue.incoming[204]`/SE), hold +16.6 ps at FF (`u_regfile.gen_register[12].stored[31]`/SE); clock gates +3,172.1 ps and +43.7 ps; every one of the 7,449 scan-flop and 103 clock-gate SE pins timed | sign-off `slack` listing and `make scan-en-paths`, r20 |
+| Port skew | 5% of the period (58.8 ps) | met: 43.2 ps at SS, 40.6 ps at TT, 40.1 ps at FF in func (latest `mem_tlb_inval_ack`, mean 477.3 ps at SS); in shift 50.8 ps at SS over 7,404 port registers, against the shift bar of 500 ps; r12 missed with 61.9 ps | r20 |
+| Clock slew | 60 ps | met: 43.5 ps at TT | r20 |
+| Sustained throughput | at least 2.4 operations per cycle | 2.507 | bench `test=workload`, r20 |
+| Load-to-use | at most 5 cycles | 4 | bench `test=load_to_use`, r20 |
+| Size | about 50,000 instances (estimate) | 56,680 logic cells after synthesis, 69,016 instances routed without fill | r20 |
+| Starting utilization, aspect | 50%, 1.3:1 | 49.7%, core 185.76 x 142.56 um (1.303:1), fixed in the floorplan stage; 56.0% after routing | r20 |
+| Die area | 27,640 to 27,920 um2 | met: 27,919 um2 (190.08 x 146.88 um) | sign-off `goals`, r20 |
+| Idle standard-cell power | at most 15% of full load | 7.5% in both idle windows (1.369 mW against 18.277 mW) | `make check-idle-power`, r20 |
+| SLVT share | at most 25% of cells | 0% (R 52,414, L 13,115 of 65,529 cells) | `make check-slvt-share`, r20 |
+| Power grid | M8 and M9 | M9 straps 0.95 um, a strap of each net every 2.9 um; M8 straps 0.288 um over the rails, a pair every 5.4 um | `flow/pdn.tcl`, r20 |
+| Static IR drop | 2% per rail | met: 0.61% (4.27 mV) on VDD, 0.48% (3.37 mV) on VSS | sign-off `ir`, r20 |
+| Power | measured | 45.36 mW in the workload, 36.5 mW of it in the SRAMs (9.27 mW from their views and the specification's 27.2 mW addition) | sign-off `power`, r20 |
+| Routing | no router violation | met: 0 after the ECO stage | r20 |
+| Gate-level simulation | every run on both netlists | 24 of 24 | r20 |
+| DRC | no class of error beyond a stock block's | met | r20 |
+| LVS, equivalence | pass | pass | r20 |
+| Coverage | 90% of lines and branches | 99.80% of lines, 98.98% of branches | r20 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20; the survivors are listed with their reasons in the specification | r20 |
+| Four-state run | no control output unknown after reset | passes (903 samples) | `make check-four-state`, r20 |
+| Scan | full scan, 8 chains (7 clk, 1 hclk) | 7,449 flops in 8 chains, shift simulation passes | `make check-scan-shift`, r20 |
+| Clock figures | measured | `clk` insertion 472.8 to 562.5 ps at SS (skew 89.8 ps), 248.6 to 311.8 ps at FF (skew 63.2 ps); `hclk` skew 3.4 ps at SS; each level of the latest and earliest path in the run's log | `make check-clock-figures`, r20 |
+| Error counter saturation (mutant 14) | the counter stops at 0xFFFF | passes: 0xFFFF after 65,536 errors | `make check-error-saturation`, r20 |
 
-## Release 1.0.1
+## Release 1.1
 
-Release 1.0.1 is run r18 at commit 3b8e0a8: the RTL of fac1136 (frozen),
-the flow and constraints of 80187ab, the views of `make views` in that run,
-and the notes in `doc/` on r18's figures (`make handoff`,
-`runs/r18_handoff.txt`). Later commits change the scripts that read a
-finished run (`make hold-paths`), the notes, the README and the run
-records; none changes a flow stage, the constraints or the RTL.
+Release 1.1 is run r20 at commit f70c6eb: the RTL of fac1136 (frozen), the
+`shift` constraints with `scan_en` timed, the ECO shift stage, the views of
+`make views` in that run, and the notes in `doc/` on r20's figures (`make
+handoff`, `runs/r20_handoff.txt`). Later commits add `make scan-en-paths`
+(a script that reads a finished run) and change the notes, the README and
+the run records; none changes a flow stage, the constraints or the RTL.
+Release 1.1 differs from release 1.0.1 (r18, 3b8e0a8) in the `shift`
+constraints, the ECO shift stage and the views that these give; its layout
+is r18's.
 
 To rebuild it from a clean checkout, with the locked limits both copied in
 and beside the clone (`signoff run` compares the copy beside it):
@@ -68,7 +76,10 @@ and beside the clone (`signoff run` compares the copy beside it):
     signoff run signoff/iex.toml --release
     make handoff check-views
 
-Release 1.0 (run r14, commit 939123d) passed on one machine, and a rebuild
+Release 1.0.1 timed `scan_en` in neither mode: `shift` held it at 1 by
+case analysis, so no setup or hold check ran from it to any SE pin (run
+record r20, scan_en before and after). Release 1.0 (run r14, commit
+939123d) passed on one machine, and a rebuild
 of it on another machine of the same kind failed hold at FF by 2.3 ps on a
 scan path (`m_issue_ok` to `gen_pipe[0].u_pipe.hold/SI`), with the ECO hold
 stage's closing lines misread and views that could not be used outside
@@ -77,8 +88,14 @@ the release 1.0 rebuild): hold at FF holds 8.4 ps of margin, the same scan
 path reads +21.7 ps, the hold stage's closing lines equal the final stage's,
 and each view is read back.
 
-Runs are not relied on to repeat exactly. r17 and r18, with the same flow
-and thread counts on two machines of the same kind, agree in the placement,
+Runs are not relied on to repeat exactly. r17, r18 and r20, with the same
+layout flow and thread counts on three machines of the same kind, agree
+through the final stage, and r20's layout equals r18's cell for cell; r19,
+with the same layout flow and thread counts, parted from them at the repair
+after global routing (-0.1 against +1.5 ps of setup at SS), and its ECO
+shift stage repaired a shift hold path of +1.7 ps. A first attempt of r20,
+cut off in the views, had matched r18 through the final stage on r19's
+machine, so the machine is not the cause; the cause was not found. r17 and r18 agree in the placement,
 global-route and final-stage figures kept for r17 and in all 27 figures
 that `signoff run --record` writes; r17's other stage reports and digests
 were not kept, so nothing more was compared. Earlier, r13 and r14 on one machine differed in one cell's
@@ -103,9 +120,19 @@ its commit. CI runs coverage with the bench and the mutants.
 Closed:
 
 - one uninterrupted `make place` and `make signoff` from a clean checkout
-  with the locked limits compared (r18, release 1.0.1) with SIGNOFF PASS,
+  with the locked limits compared (r20, release 1.1) with SIGNOFF PASS,
   every own check passing, and the release run's SIGNOFF PASS; hold at FF
   +8.5 ps in func and +8.4 ps in shift, setup at SS +12.9 ps
+- `scan_en` timed in `shift` against its 5,000 ps budget on each clock, to
+  every SE pin of the 7,449 scan flops and 103 clock gates: setup +2,999.8 ps
+  at SS and hold +16.6 ps at FF in r20 (release 1.0.1 timed it in neither
+  mode); the cross pairings of its two input delays bounded to one shift
+  period; the `shift` SDC views written from these constraints and read back
+  (input setup from `scan_en` as in sign-off)
+- the ECO shift stage on the routed database: `shift` hold paths under 8 ps
+  at FF that `func` cannot see repaired with delay cells (two BUFx2 on the
+  `rst_n` bypass input in r19, none needed in r20), any other path under the
+  margin stopping the stage (`make check-eco-shift-fail`)
 - the findings of the release 1.0 rebuild (run record r18): hold margin
   kept by the ECO stage's repair to 10 ps and the ECO hold stage's 8 ps aim
   with delay cells; the ECO hold stage's closing lines equal the final
@@ -116,15 +143,15 @@ Closed:
   sessions
 - the specification, the interface (every port and register in tables, and
   the outcome wherever requests meet), the rebank note and the integration
-  notes on r18's measured figures (`make handoff`), and the review table in
+  notes on r20's measured figures (`make handoff`), and the review table in
   `doc/`
 - the full-size RTL (frozen), the reference model and the twelve-run
   testbench; all runs pass on the RTL and on both netlists, and coverage and
   mutants meet their bars
 - the constraints for `func` and `shift`, and the flow from RTL to GDS and
   hand-off views, with a content stamp for each stage, an ECO stage on the
-  routed database, an ECO clean-up stage for the router's markers and an ECO
-  hold stage on fresh parasitics
+  routed database, an ECO clean-up stage for the router's markers, an ECO
+  hold stage on fresh parasitics and an ECO shift stage
 - the frozen outline as fixed figures in the floorplan stage, within the die
   area goal (27,919 um2)
 - the supply grid on M8 and M9, with the sign-off power sources generated by
@@ -140,7 +167,7 @@ Closed:
 
 Open:
 
-- Clock insertion is 473 to 563 ps at SS (r18), about 45% of the period;
+- Clock insertion is 473 to 563 ps at SS (r20), about 45% of the period;
   most of it is the tree builder's delay-buffer padding of the free branches
   to the depth of the gated ones (specification, Clock tree). Fewer gate
   levels would shorten it at some cost in idle power (7.5% against 15%), an
@@ -148,21 +175,25 @@ Open:
 - The M8 straps meet the limit but change the drop by 0.01 mV: the SoC feeds
   every M9 strap at the same rows, so little current flows between them.
 - The ECO hold stage's delay-cell step with its ECO route has not run in a
-  full build: in r18 hold at FF was already above its 8 ps aim when the
-  stage began. A probe with the aim raised to 14 ps on r18's clean-up
+  full build: in r18 and r20 hold at FF was already above its 8 ps aim when
+  the stage began. A probe with the aim raised to 14 ps on r18's clean-up
   database added 194 delay cells, routed them with 0 violations and closed
   at +13.7 ps of hold at FF and +12.9 ps of setup at SS, but was not taken
   through sign-off; its five rounds of Vt swaps (525 cells) left hold at FF
   0.8 ps lower than before them (run record r18).
 - The cause of the run-to-run differences of r13 and r14 (one cell's
-  orientation after the clock-tree stage) was not found.
+  orientation after the clock-tree stage), and of r19 against r18 and r20
+  (from the repair after global routing on), was not found.
 - The flow's final stage reads hold at FF +9.8 ps where sign-off reads
-  +8.5 ps on an input port path (r18); the flow picks the port delays'
+  +8.5 ps on an input port path (r18, r20), and the ECO shift stage read
+  +9.8 ps in `shift` on the `rst_n` bypass path to
+  `u_ahb.u_config.error_count[32]` where sign-off reads +8.4 ps (r20); the
+  flow picks the port delays'
   reference register with both corners loaded, sign-off with one. Not traced
   further.
 - In r13 and r14 the ECO stage's own router stopped with 155 markers after
   a DRT-1231 restart, which the clean-up stage removed; r18's ECO stage
-  routed with 0 violations, so the clean-up stage had nothing to do.
+  routed with 0 violations (as r20's), so the clean-up stage had nothing to do.
 
 Weaknesses found and not removed:
 
@@ -175,13 +206,13 @@ Weaknesses found and not removed:
   since that is what the model writer gives: an arc reads up to 119.2 ps
   more setup margin (`mem_` inputs at SS; 512.3 ps on `rst_n`, whose
   maximum-delay bound no arc carries) and 154.7 ps more hold margin
-  (`dec_` outputs at SS) than the slice's own timing at the same port (r18).
+  (`dec_` outputs at SS) than the slice's own timing at the same port (r20).
   The integration notes (Liberty corrections) give the correction per port
   group, direction, check and corner; with it every group lies within
   2.0 ps of the slice's own timing.
 - Sign-off's timing listing keeps the worst path of each endpoint only, so
   it can show a port with more margin than its worst path has (`dec_valid`
-  +194.4 ps against +116.5 ps at SS in r18); the integration notes quote
+  +194.4 ps against +116.5 ps at SS in r20); the integration notes quote
   `make handoff`'s worst path of any port.
 - The clock-slew split leaves clock buffers that drive nothing, by moving
   every sink of a buffer to new buffers beside it (four in r13, r14 and
@@ -196,6 +227,15 @@ Weaknesses found and not removed:
   only that write; the fill then overwrites it, no error is counted and the
   injection has cleared itself (interface, CTRL write while a miss is in
   progress).
+- `scan_en` reaches its 7,552 SE pins through a chain of buffers that the
+  flow's slew repair built (24 BUFx16f and a BUFx2 on the latest path,
+  1,820.2 ps from the pin at SS in r20) rather than a balanced tree; it
+  meets its budget with 2,999.8 ps to spare, but a faster test clock would
+  meet the chain first.
+- Capture is timed only at the 10 ns shift period (the `shift` constraints
+  with `scan_en` free); no constraint set times an at-speed capture at
+  850 MHz, and the Liberty views, written in `func` only, have no arc for
+  `scan_en` (its budget is in the `shift` SDC views).
 - The layout picture colours registers and gates by unit; synthesis renames
   the logic cells, so most cells are grey.
 
@@ -238,14 +278,15 @@ sign-off times these registers).
 
 `make check-views` reads the views back, one mode and corner a fresh
 OpenROAD session: the netlist view with the kit's LEF and Liberty alone,
-the SPEF view on it, and the SDC view, then times the slice. On r18's views
+the SPEF view on it, and the SDC view, then times the slice. On r20's views
 all six sessions passed: the netlist linked (65,541 instances of 131 cells,
 every cell with LEF and Liberty), the SPEF annotated every driver with a
 load (66,724 of 66,762; the 38 others drive nothing, such as unused
 `ahb_hwdata` inputs), every object query of the SDC matched (5,321 in func,
-5,324 in shift), `check_setup` was clean, and all 1,060 signal ports had a
+5,329 in shift), `check_setup` was clean, and all 1,060 signal ports had a
 delay. Timed on the views, setup at SS read +12.9 ps and hold at FF +8.5 ps
-in func (+8.4 ps in shift), as sign-off. `make check-views-fail` fails as it
+in func (+8.4 ps in shift), as sign-off, and input setup in shift at SS
++2,999.8 ps from `scan_en`. `make check-views-fail` fails as it
 should on a copy with one port renamed. The integration notes give each
 session's figures (Read-back of the views), and the Liberty corrections per
 port group and corner (`make handoff`).
@@ -278,7 +319,12 @@ passed in 952 s, the CI run on main at fe6d7af passed in 1,044 s, and a
 clean-clone trial at 3530437 (the same way, beside nothing heavier than a
 timing session) passed in 992 s; the CI run on main at 3b8e0a8 passed in
 1,055 s, and a clean-clone trial at b2724d9 (`env -i`, empty HOME,
-`nice 19`, on the machine of r18, beside a timing probe) in 455 s. Synthesis (349 s) and the early sign-off run (109 s) are
+`nice 19`, on the machine of r18, beside a timing probe) in 455 s. The
+CI run on main at 11db9a4 passed in 466 s, and clean-clone trials at
+f70c6eb and d2b435c (the flow and test command of release 1.1; `env -i`,
+empty HOME, `nice 19`) in 583 s on r19's machine and 586 s on r20's, the
+second beside r20's read-back checks. Synthesis (349 s) and the early
+sign-off run (109 s) are
 the longest steps; the quick placement took 130 + 170 s, where r12's CI spent
 1,839 s in timing-driven global placement alone.
 
@@ -286,5 +332,8 @@ the longest steps; the quick placement took 130 + 170 s, where r12's CI spent
 `signoff/iex.power.toml`, the sign-off power sources, is generated by the
 power-grid stage (`flow/pdn.tcl`) and held to it by the `rebuilt` group.
 `runs/signoff.csv` is written by `signoff run --record`; the committed copy
-comes from run r17, and r18 recorded the same 27 figures. `runs/r13_drop.png` is drawn by `scripts/drop_map.py`
+comes from run r20 (r17 and r18 had recorded the same 27 figures under the
+`shift` constraints of release 1.0.1, and r20 differs from them in the four
+that those constraints set: timed and excepted endpoints, exceptions and
+maximum delays). `runs/r13_drop.png` is drawn by `scripts/drop_map.py`
 from the sign-off `ir` group's voltage lists.
