@@ -323,7 +323,8 @@ timing session) passed in 992 s; the CI run on main at 3b8e0a8 passed in
 CI run on main at 11db9a4 passed in 466 s, and clean-clone trials at
 f70c6eb and d2b435c (the flow and test command of release 1.1; `env -i`,
 empty HOME, `nice 19`) in 583 s on r19's machine and 586 s on r20's, the
-second beside r20's read-back checks. Synthesis (349 s) and the early
+second beside r20's read-back checks; a trial at 013e7f0 (`env -i`, empty
+HOME, on r20's machine with nothing beside it) passed in 487 s. Synthesis (349 s) and the early
 sign-off run (109 s) are
 the longest steps; the quick placement took 130 + 170 s, where r12's CI spent
 1,839 s in timing-driven global placement alone.
