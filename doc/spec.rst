@@ -611,8 +611,9 @@ Tag-clear walk
 
 After every core reset, and whenever cache enable is set again after being
 cleared, the slice writes all four tags of each set invalid with good parity,
-one set a cycle, in a 64-cycle walk. No memory operation issues before the walk
-has finished, while integer operations go on.
+one set a cycle, in a 64-cycle walk. No memory operation issues during the walk,
+while integer operations go on. Cache disabled tells when the walk of a
+re-enable starts.
 
 Miss and fill
 -------------
